@@ -234,6 +234,10 @@ final database, and ``make handoff-update`` copies the small ones into
    * - View
      - File
      - How it is made
+   * - Routed database
+     - ``jocote_nce.odb``
+     - The final stage's OpenROAD database, with the clock trim's and the
+       timing ECO's cells in place.
    * - Layout
      - ``jocote_nce.gds``
      - The final stage's GDS, cells merged by KLayout.

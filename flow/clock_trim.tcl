@@ -3,7 +3,9 @@
 # extraction on the average but scatter by about 6 ps per leaf. Here every
 # clock pin is measured on extracted parasitics, early leaf drivers get a
 # delay cell in front and late ones a larger size, both only where free row
-# space allows, and a delay chain at a root moves its whole domain. Only
+# space allows, and a delay chain at a root moves its whole domain. An early
+# leaf with no free space near it is slowed in place (slower flavour of the
+# same footprint, or one size down). Only
 # the changed clock nets are routed again, and the pins are measured again.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -116,6 +118,81 @@ proc pad_input {inst input master name} {
   return [list [$upstream getName] [$net getName]]
 }
 
+# Early and late arrival of the clock pins that one leaf driver feeds, on
+# the parasitics read last
+proc leaf_timing {inst} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set early {}
+  set late {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      set term [[$iterm getMTerm] getName]
+      if {([$master isBlock] && [string match *clk $term])
+          || ([string match SDF* [$master getName]] && $term eq "CLK")} {
+        lassign [clock_arrivals [$sink getName]/$term] clock pin_early pin_late
+        lappend early $pin_early
+        lappend late $pin_late
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# An early leaf with no free row space near it is slowed where it stands.
+# The leaf, then a tree-stage delay cell that feeds it alone, go to the
+# regular-Vt flavour of the same cell: footprint and pins are the same, so no
+# wire changes and no neighbour moves. Then the leaf goes one size down,
+# which only shrinks it, and its nets are routed again. Each step is timed
+# on the parasitics extracted last; a step that takes the late end over the
+# window is undone. Returns {nets early late steps}.
+proc slow_in_place {inst} {
+  global window_low window_high
+  set steps [list [list $inst vt]]
+  set input_net [[$inst findITerm [input_of $inst]] getNet]
+  set driver [[$input_net getFirstOutput] getInst]
+  if {([string match clock_pad_* [$driver getName]] || [string match clock_trim_* [$driver getName]])
+      && [llength [$input_net getITerms]] == 2} {
+    lappend steps [list $driver vt]
+  }
+  lappend steps [list $inst down]
+  set nets {}
+  set done {}
+  lassign [leaf_timing $inst] early late
+  foreach step $steps {
+    lassign $step target kind
+    set old [$target getMaster]
+    if {$kind eq "vt"} {
+      if {![regsub {_ASAP7_75t_L$} [$old getName] {_ASAP7_75t_R} name]} continue
+    } else {
+      set name [resized_master [$old getName] -1]
+    }
+    set new [[ord::get_db] findMaster $name]
+    if {$name eq [$old getName] || $new eq "NULL" || [$new getWidth] > [$old getWidth]} continue
+    resize_in_place $target $new
+    lassign [leaf_timing $inst] step_early step_late
+    if {$step_late > $window_high} {
+      resize_in_place $target $old
+      break
+    }
+    set early $step_early
+    set late $step_late
+    lappend done "[$target getName] to $name"
+    if {$kind eq "down"} {
+      foreach iterm [$target getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    if {$early >= $window_low} break
+  }
+  return [list $nets $early $late $done]
+}
+
 set trim_report [open $reports/clock_trim.txt w]
 set pad_count 0
 eco_rows
@@ -128,6 +205,7 @@ foreach round {1 2} {
   set changed {}
   set pads 0
   set resized 0
+  set slowed 0
   set blocked 0
 
   # Root delay per domain: the latest leaf keeps 2 ps to the window's top
@@ -258,11 +336,26 @@ foreach round {1 2} {
       lappend changed {*}$nets
       incr pads
     } else {
-      incr blocked
+      lassign [slow_in_place $inst] nets slowed_early slowed_late steps
+      if {[llength $steps]} {
+        puts $trim_report [format "round %d: %s early %.1f late %.1f, no free space, slowed in place (%s): early %.1f late %.1f" \
+          $round [$inst getName] $early $late [join $steps ", "] $slowed_early $slowed_late]
+        lappend changed {*}$nets
+        incr slowed
+      } else {
+        puts $trim_report [format "round %d: %s early %.1f late %.1f, no free space and no slower cell" $round [$inst getName] $early $late]
+        incr blocked
+      }
     }
   }
-  puts $trim_report "round $round: $pads delay cells, $resized leaf drivers sized up, $blocked changes without free space"
-  puts "clock trim round $round: $pads delay cells, $resized sized up, $blocked without space"
+  puts $trim_report "round $round: $pads delay cells, $resized leaf drivers sized up, $slowed slowed in place, $blocked changes without free space"
+  puts "clock trim round $round: $pads delay cells, $resized sized up, $slowed slowed in place, $blocked without space"
+  if {[llength $changed] == 0 && $slowed > 0} {
+    # Flavour swaps alone change no wire: measure on the same parasitics.
+    global_route -end_incremental
+    set leaves [measure "round $round"]
+    continue
+  }
   if {[llength $changed] == 0} {
     global_route -end_incremental
     break
@@ -276,9 +369,12 @@ foreach round {1 2} {
   puts $trim_report "round $round: [llength $changed] nets routed again, $markers router markers"
   extract_to $build/clock_trim/round$round.spef
   set leaves [measure "round $round"]
+
+  # Another round while a leaf is within the 2 ps kept at either end: the
+  # later stages re-extract, and the first trim here ended 0.1 ps inside.
   set outside 0
   foreach leaf $leaves {
-    if {[lindex $leaf 2] < 270.0 || [lindex $leaf 3] > 350.0} {
+    if {[lindex $leaf 2] < $window_low || [lindex $leaf 3] > $window_high} {
       incr outside
     }
   }

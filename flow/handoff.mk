@@ -21,7 +21,7 @@ HANDOFF_SMALL = jocote_nce.lef \
   $(foreach corner,$(HANDOFF_CORNERS),jocote_nce_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),jocote_nce_$(mode).sdc) \
   pins.csv insertion_delay_SS.txt
-HANDOFF_LARGE = jocote_nce.gds jocote_nce.v jocote_nce.spef
+HANDOFF_LARGE = jocote_nce.odb jocote_nce.gds jocote_nce.v jocote_nce.spef
 HANDOFF_REPORTS = model_vs_flat.txt mirror.txt \
   insertion_delay_TT.txt insertion_delay_FF.txt
 
@@ -34,7 +34,11 @@ handoff-update: handoff
 	mkdir -p $(ROOT)/handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL)) $(ROOT)/handoff/
 
-# Layout, netlist and parasitics as the final stage wrote them
+# Routed database, layout, netlist and parasitics as the final stage wrote
+# them
+$(HANDOFF_DIR)/jocote_nce.odb: $(HANDOFF_ODB)
+	@mkdir -p $(@D)
+	cp $< $@
 $(HANDOFF_DIR)/jocote_nce.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
