@@ -31,76 +31,99 @@ proc slack_line {label} {
 }
 slack_line before
 
-# Cells and places before repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# A round: repair on the parasitics read last, legalise, route the changed
+# nets, extract again. A second and third round run while the extracted
+# figures miss by any amount: the first round's new wires are estimates
+# while it repairs, and on the second closure build one shift path of the
+# fetch read skid came back at -1.8 ps hold at FF after the first round.
+proc eco_round {round} {
+  global block report reports build
 
-# Repair
-# The margins cover the difference between the corners timed here and the
-# typical corner, and the few ps that new wires add.
-global_route -start_incremental
-repair_design -slew_margin 3 -cap_margin 3
-repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 4
-
-# Legalise new and resized cells only: every other cell is locked.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Cells and places before repair
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Nets of every new, resized or moved cell
-set changed {}
-set new_cells 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name]} {
-    set was [dict get $before $name]
-    if {$was eq $now} continue
-    if {[lindex $was 0] ne [lindex $now 0]} {
-      incr resized
-    }
-  } else {
-    incr new_cells
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend changed [$net getName]
+  # Repair
+  # The margins cover the difference between the corners timed here and the
+  # typical corner, and the few ps that new wires add.
+  global_route -start_incremental
+  repair_design -slew_margin 3 -cap_margin 3
+  repair_timing -setup -setup_margin 3
+  repair_timing -hold -hold_margin 4
+
+  # Legalise new and resized cells only: every other cell is locked.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets of every new, resized or moved cell
+  set changed {}
+  set new_cells 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {$was eq $now} continue
+      if {[lindex $was 0] ne [lindex $now 0]} {
+        incr resized
+      }
+    } else {
+      incr new_cells
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend changed [$net getName]
+      }
+    }
+  }
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+      puts $report "round $round: removed $name"
+    }
+  }
+  set changed [lsort -unique $changed]
+  puts $report "round $round: $new_cells new cells, $resized resized, [llength $changed] nets routed again"
+  puts "timing ECO round $round: $new_cells new cells, $resized resized, [llength $changed] nets routed again"
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    return 0
+  }
+
+  # Route the changed nets only
+  rip_up $changed
+  global_route -end_incremental
+  set markers [route_changed timing_eco_round$round $reports/timing_eco_drc_round$round.rpt]
+  puts $report "round $round: $markers router markers, [check_antennas] antenna nets"
+
+  extract_to $build/timing_eco/round$round.spef
+  slack_line "after round $round"
+  return 1
 }
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $report "removed $name"
+
+foreach round {1 2 3} {
+  if {![eco_round $round]} break
+  if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -max] >= 0
+      && [sta::worst_slack -corner slow -min] >= 0 && [sta::worst_slack -corner fast -min] >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
   }
 }
-set changed [lsort -unique $changed]
-puts $report "$new_cells new cells, $resized resized, [llength $changed] nets routed again"
-puts "timing ECO: $new_cells new cells, $resized resized, [llength $changed] nets routed again"
-
-# Route the changed nets only
-rip_up $changed
-global_route -end_incremental
-set markers [route_changed timing_eco $reports/timing_eco_drc.rpt]
-puts $report "$markers router markers, [check_antennas] antenna nets"
-
-extract_to $build/timing_eco/after.spef
-slack_line after
 close $report
 
 save_stage 5_5_timing_eco
