@@ -280,12 +280,15 @@ SIGNOFF_ARGS ?=
 # $(BUILD)/reports/clock_report*.txt.
 signoff: final
 	@mkdir -p $(BUILD)/reports
-	$(MAKE) --no-print-directory -k own-checks clock-report clock-report-final check-floorplan-final area-report; \
+	$(MAKE) --no-print-directory -k own-checks clock-report-final check-floorplan-final area-report; \
 	  echo $$? > $(BUILD)/reports/own_checks.status
+	@# The tree stage's report is an estimate before routing and the trim, for
+	@# information; the window is judged on the final database above.
+	-$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory -j3 handoff
 	signoff run signoff/jocote_nce.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/jocote_nce $(SIGNOFF_ARGS)
 	@if [ "$$(cat $(BUILD)/reports/own_checks.status)" != 0 ]; then \
-	  echo "Project checks: at least one miss; see $(CHECKS_REPORTS) and the clock reports"; fi
+	  echo "Project checks: at least one miss; see $(CHECKS_REPORTS) and the clock reports"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -108,8 +108,15 @@ in front of them. A leaf whose early end is below 272 ps gets a delay cell
 (BUFx2 or a hold buffer, by the shortfall) in free row space beside it; a
 leaf above 348 ps loses the tree stage's delay cell in front of it when its
 early end can spare it, or gets a faster one, or goes one size up in place
-or within 6 um. Only the changed nets are routed again, and the database is
-extracted and measured again. Three attempts were made on this pass:
+or within 6 um. An early leaf with no free row space within 12 um is slowed
+where it stands: the leaf, and then a tree-stage delay cell that feeds it
+alone, go to the regular-Vt flavour of the same cell (same footprint and
+pins, so no wire and no neighbour changes), and then the leaf goes one size
+down; each step is timed on the parasitics extracted last and undone if it
+takes the late end over 348 ps. Only the changed nets are routed again, and
+the database is extracted and measured again; a second round runs while any
+leaf is within the 2 ps kept at either end. Four attempts were made on this
+pass:
 
 - The first version, tried on the first pass's routed database, sized late
   leaves in place only and added root delay. Its detailed route after an
@@ -122,7 +129,16 @@ extracted and measured again. Three attempts were made on this pass:
 - On this pass the latest leaves (up to 360 ps) were clock gates behind a
   BUFx2 that the tree stage had added on estimates, in rows with no room to
   size anything. Removing such a cell when the early end can spare it
-  brought every leaf under 348.7 ps.
+  brought every leaf under 348.7 ps. That build (the flow of commit 6a579d1)
+  still left three clock gates early, for want of free row space.
+- The fourth, the build that this record's sign-off ran on, slows those
+  gates in place. The trim's first round put the fetch read-data slice 1
+  gate and its delay cell on the regular-Vt flavour (early 260.0 to 279.9
+  ps), and the slice 3 gate, the walker's entry slice 2 gate and one staging
+  buffer gate at 271.8 ps on the regular-Vt flavour alone (276.2, 275.5 and
+  281.5 ps). No gate needed the size-down step. The round ended 0.1 ps inside
+  the window, so the stop now uses the trim's own 2 ps margins, and a second
+  round padded seven leaves between 270.1 and 272.0 ps.
 
 .. list-table:: core_clk leaf drivers at SS, extracted (runs/closure/clock_trim.txt)
    :header-rows: 1
@@ -137,23 +153,40 @@ extracted and measured again. Three attempts were made on this pass:
      - 307.8 to 360.2
      - 100.9
      - 234 of 1,322
-   * - Round 1: 325 delay cells, 12 removed or sized, 662 nets routed again
-     - 260.0 to 303.5
-     - 308.3 to 348.6
-     - 88.6
-     - 3
-   * - Round 2: 7 delay cells, 1 sized, 15 nets routed again
+   * - Third attempt, after its two rounds (no slowing in place)
      - 260.0 to 303.5
      - 308.3 to 348.7
      - 88.7
      - 3
+   * - Fourth attempt, round 1: 325 delay cells, 12 removed or sized, 4 slowed in place, 662 nets routed again
+     - 270.1 to 303.5
+     - 312.7 to 348.6
+     - 78.5
+     - 0
+   * - Fourth attempt, round 2: 7 delay cells, 1 removed, 15 nets routed again
+     - 270.5 to 303.5
+     - 312.7 to 348.7
+     - 78.1
+     - 0
 
 ``ctrl_clk`` ended at early 272.2 to 288.0 ps and late 316.1 to 333.7 ps
-(skew 61.5 ps) with all 18 leaves inside. The three ``core_clk`` leaves left
-outside are clock gates of the fetch unit's read data (early 260.0 and 265.5
-ps) and the walker's entry slice 2 (265.5 ps). Each needs a delay cell, and
-neither round found free row space within 12 um in the dense read-data rows;
-the router left no marker in either round.
+(skew 61.5 ps) with all 18 leaves inside. The router left no marker in either
+round. On the final database, after the timing ECO and the final
+extraction, ``make clock-report-final`` reads (handoff/insertion_delay_SS.txt):
+
+::
+
+   core_clk all endpoints                 15235   270.6   281.8   303.6   312.8   330.6   348.7    54.0
+   ctrl_clk all endpoints                   177   272.7   282.5   288.7   316.5   328.4   334.2    50.1
+   skew core_clk 78.2 ps (late max 348.7 - early min 270.6) ok
+   skew ctrl_clk 61.5 ps (late max 334.2 - early min 272.7) ok
+   Endpoints outside the window: 0
+   RESULT PASS
+
+The margin is thin at both ends: 0.6 ps at the earliest pin (a staging
+buffer gate whose tree-stage delay cell the trim removed) and 1.3 ps at the
+latest. At TT the skew is 63.6 ps (``core_clk``) and 44.3 ps (``ctrl_clk``),
+at FF 57.0 and 35.0 ps (information).
 
 SRAM clock pins
 ---------------
@@ -168,7 +201,7 @@ lie inside the window at SS (make clock-report-final):
    clock    group                          pins early_min early_mean early_max late_min late_mean late_max  spread
    core_clk sram fakeram_256x128              2   288.4   288.6   288.7   330.0   330.1   330.3    41.5
    core_clk sram fakeram_256x64              16   272.2   287.3   303.6   312.8   329.0   347.5    43.9
-   core_clk sram fakeregfile_128x64           4   279.5   284.6   289.7   322.2   329.1   335.9    46.3
+   core_clk sram fakeregfile_128x64           4   279.5   284.6   289.7   322.2   329.1   336.0    46.3
 
 Their 50 ps hold (55 ps with the macro derate) is met at FF with the rest:
 sign-off's worst hold at FF is +3.9 ps, on a flop-to-flop path of the fetch
@@ -191,18 +224,28 @@ in legalisation and put 2,499 nets into the incremental route, which did not
 end in 30 minutes; with the lock it moved none.
 
 The clock trim moves clock arrivals by up to 25 ps, so the ECO runs after it.
-On this pass it found (reports/timing_eco.txt):
+A round repairs, legalises, routes the changed nets and extracts again, and
+another round runs while any extracted slack, slew or capacitance misses
+(three at most). On the final build it found (reports/timing_eco.txt):
 
 ::
 
    before: setup slow 5.0 fast 177.2, hold slow -6.4 fast -10.8 ps, 8 slew, 0 capacitance violations
-   384 new cells, 0 resized, 766 nets routed again
-   0 router markers, 0 antenna nets
-   after: setup slow 5.0 fast 177.2, hold slow 4.9 fast 3.9 ps, 0 slew, 0 capacitance violations
+   round 1: 381 new cells, 0 resized, 760 nets routed again
+   round 1: 0 router markers, 0 antenna nets
+   after round 1: setup slow 5.0 fast 177.2, hold slow 4.9 fast -1.8 ps, 0 slew, 0 capacitance violations
+   round 2: 10 new cells, 0 resized, 20 nets routed again
+   round 2: 0 router markers, 0 antenna nets
+   after round 2: setup slow 5.0 fast 177.2, hold slow 4.9 fast 3.8 ps, 0 slew, 0 capacitance violations
 
-The 379 hold buffers went mostly onto scan inputs of the command table,
-whose clock gates the trim had padded. Legalisation moved the new cells by
-13.8 um at most, and the router ended its fifth pass without a marker.
+The hold buffers went mostly onto scan inputs of the command table, whose
+clock gates the trim had padded. After the first round one shift path of
+the fetch unit's read skid (``slice1[7]`` of slice 13 into ``slice1[27]``
+of slice 15, QN to SI) read -1.8 ps at FF: its launch gate had lost the
+tree stage's delay cell in the trim while the capture gate has two, 41 ps
+apart at FF, and the first round had repaired it on estimated wires. The
+second round, on extracted wires throughout, added 10 buffers. The build
+before this one ended the single round at +3.9 ps by chance.
 
 Static IR drop
 --------------
