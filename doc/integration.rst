@@ -89,12 +89,20 @@ insertion delay, without derate and with an ideal edge at the pin, as
      - 312.8 to 347.5
    * - ``core_clk``
      - flops
-     - 260.0 to 299.4
-     - 306.3 to 348.7
+     - 270.6 to 299.4
+     - 316.3 to 348.7
    * - ``ctrl_clk``
      - flops
      - 272.7 to 288.7
-     - 316.6 to 334.3
+     - 316.5 to 334.2
+
+Skew is 78.2 ps in ``core_clk`` and 61.5 ps in ``ctrl_clk`` at SS, against
+80 ps; every pin lies inside the window, the earliest 0.6 ps and the latest
+1.3 ps from its ends. At TT the arrivals lie between 205.1 and 268.7 ps
+(``core_clk``, skew 63.6 ps) and 196.1 and 240.4 ps (``ctrl_clk``, 44.3 ps),
+at FF between 167.5 and 224.5 ps (57.0 ps) and 150.7 and 185.7 ps (35.0
+ps), for information (``make handoff``, ``insertion_delay_TT.txt`` and
+``insertion_delay_FF.txt``).
 
 Resets
 ------

@@ -162,12 +162,48 @@ each run that decided something is in the file named in the last column.
      - 0 router markers
      - 26,040
      - closure/record.rst
-   * - Closure pass, sign-off
+   * - Closure pass, first build, sign-off
      - final database, GDS, ``make signoff``
      - +5.0 (SS, extracted)
      - 0
      - +5.9 (SS), +7.6 (TT), +3.9 (FF)
      - 0
      - none in the sampled windows
+     - 26,040
+     - closure/record.rst
+   * - Closure pass, second build
+     - clock trim, two rounds (332 delay cells, 4 gates slowed in place)
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 
+     - closure/record.rst
+   * - Closure pass, second build
+     - timing ECO, two rounds (391 cells), extracted
+     - +5.0 (SS), +177.2 (FF)
+     - 0
+     - +4.9 (SS), +3.8 (FF)
+     - 0
+     - 0 router markers
+     - 26,040
+     - closure/record.rst
+   * - Closure pass, second build, sign-off
+     - final database before the route repair, ``make signoff --release``
+     - +5.0 (SS), +116.9 (TT), +174.9 (FF)
+     - 0
+     - +7.6 (SS), +7.6 (TT), +3.8 (FF)
+     - 0
+     - one open clock net, one M6 spacing pair
+     - 26,040
+     - closure/record.rst
+   * - Closure pass, second build, route repair
+     - two listed nets routed again from fresh guides
+     - +5.0 (SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - LVS passes; one M6 spacing pair left
      - 26,040
      - closure/record.rst

@@ -295,73 +295,103 @@ LEF pins. It found 80,254 markers, all in 15 rules that stock blocks break
 too, and none in any other rule. The windows it did not draw were not
 checked.
 
-Sign-off
---------
+Route repair
+------------
 
-``make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` on the final
-database (the flow of commit 6a579d1) ended SIGNOFF OPEN, with the faults check open (the summary lines of
-its log below). The worst setup and hold paths at SS and FF are in
-runs/closure/worst_paths.txt, the routed layout in runs/route/layout.png.
+The sign-off run on the second build's final database (``make -j4 signoff
+NUM_CORES=14 SIGNOFF_ARGS=--release``, commit a3cb2be) ended SIGNOFF FAIL in
+three checks, all from two nets that a detailed route had changed without
+being asked to:
 
 ::
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  rebuilt      8 of 8 items passed, 3 s
-   PASS  size         2 of 2 items passed, 32 s
-   PASS  design       14 of 14 items passed, 32 s
-   PASS  structure    7 of 7 items passed, 36 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  bench        14 of 14 items passed, 89 s
-   PASS  crossings    3 of 3 items passed, 123 s
-   PASS  coverage     3 of 3 items passed, 128 s
-   PASS  equiv        6 of 6 items passed, 140 s
-   PASS  placement    4 of 4 items passed, 175 s
-   PASS  grid         7 of 7 items passed, 262 s
-   PASS  lvs          7 of 7 items passed, 368 s
-   PASS  power        4 of 4 items passed, 545 s
-   PASS  electrical   13 of 13 items passed, 553 s
-   PASS  parasitics   3 of 3 items passed, 555 s
-   PASS  corners      11 of 11 items passed, 556 s
-   PASS  slack        36 of 36 items passed, 557 s
-   PASS  ir           2 of 2 items passed, 790 s
-   PASS  gatesim      20 of 20 items passed, 804 s
-   PASS  macros       15 of 15 items passed, 828 s
-   PASS  mutants      2 of 2 items passed, 833 s
-   PASS  drc          3 of 3 items passed, 850 s
-   PASS  rtl          7 of 7 items passed, 1037 s
-   PASS  exceptions   3 of 3 items passed, 1834 s
-   PASS  clocks       16 of 16 items passed, 1834 s
-   PASS  constrained  19 of 19 items passed, 1834 s
-   PASS  sdc          21 of 21 items passed, 1836 s
-   PASS  routing      6 of 6 items passed, 2091 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        6 of 6 items passed, 0 s
-   OPEN  faults       6 of 8 items passed, 219 s
-   N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN jocote_nce (not signed off): 29 passed; open: faults; not applicable: frozen, antenna, levels, record
+   FAIL  lvs          6 of 7 items passed, 380 s
+           fail opens: 1 of 80954 nets open: net11839 (u_fetch.u_r_skid.g_slice[13].u_gate1.u_icg/CLK on V1 at 94.905 184.833 um does not reach clock_pad_88811861/Y)
+   FAIL  parasitics   0 of 3 items passed, 734 s
+   FAIL  routing      4 of 7 items passed, 2388 s
+           fail rules/Metal_Spacing/M6: 2 in .../routing/violations.txt: core_clk_h4_3_3_3_net and u_walker.g_entry_slice[2].gated_clk at 123.056 91.744 um, ...
+           fail rules/Min_Area/M7: 2 in .../routing/violations.txt: net11839 at 91.472 183.504 um, net11839 at 91.472 187.984 um
 
-The faults check had two misses. The clock report's planted late flop
-cannot turn a pass into a fail while the clean database already fails the
-report (signoff/pending). The walker fault named the bench item
-``test=inject``, whose name is ``run/test=inject``; the patched RTL did fail
-that run (``MISMATCH cycle 77: WALK_ILLEGAL reads 12 resp 0 after mask 01,
-expected 1``, and commands that never completed). With the name corrected,
-``signoff run --only faults`` caught 7 of the 8 faults, the late flop being
-the one left.
+The clock trim had routed ``net11839`` again when it removed a delay cell
+in front of the read-skid gate; the timing ECO's route then reworked its
+M5 to M6 step in a repair pass, and the M6 riser to the gate was lost. The
+router reported no marker. The walker's gated clock was not on the trim's
+list either: taking its gate to the regular-Vt flavour gave the router a new
+cell pattern, it rerouted the net in repair, and the new M6 run lay 64 nm
+from a 96 nm clock-rule wire of ``core_clk_h4_3_3_3_net``. The technology
+LEF asks 72 nm beside a wire wider than 33 nm; the router held the pair to
+the rule's doubled spacing of 64 nm. The earlier builds had no such pair.
+Comparing the wires of every net before and after the timing ECO showed 884
+nets rerouted beyond the ECO's own cells (reports/route_check.txt).
+
+A route repair stage (flow/route_check.tcl, 5_6_route_check) now reads the
+nets to route again from flow/reroute_nets.txt, each with the finding that
+named it, rips them up and routes them from fresh guides kept below M6, and
+reports the nets its own route changes beyond the list. On this build:
+
+::
+
+   nets whose wires the timing ECO's route changed beyond its own cells: 884 (information)
+   2 listed nets routed again from fresh guides (net11839, u_walker.g_entry_slice\[2\].gated_clk), 0 router markers
+   nets whose wires this route changed beyond the list: 22 (information)
+   (22 net names follow)
+
+Sign-off
+--------
+
+The full run on the second build's final database, before the route
+repair (``make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release``, commit
+a3cb2be), summary lines:
+
+::
+
+   PASS  lock, rebuilt, size, structure, design, bench, crossings, coverage, equiv
+   PASS  placement, grid, power, electrical, corners, slack, macros, gatesim, mutants
+   PASS  ir, drc, rtl, exceptions, clocks, constrained, sdc, goals
+   PASS  faults       8 of 8 items passed, 225 s
+   PASS  record       19 of 19 items passed, 0 s
+   FAIL  lvs          6 of 7 items passed, 380 s
+   FAIL  parasitics   0 of 3 items passed, 734 s
+   FAIL  routing      4 of 7 items passed, 2388 s
+   N/A   frozen, antenna, levels
+   SIGNOFF FAIL jocote_nce (not signed off): 28 passed; failed: routing, lvs, parasitics; not applicable: frozen, antenna, levels
+
+The faults check now catches the clock report's planted late flop, since
+the clean database passes the report. Setup was +5.0, +116.9 and +174.9 ps
+and hold +7.6, +7.6 and +3.8 ps at SS, TT and FF; IR drop 0.68% and 0.87%;
+power 127.0 mW; the deck ran on 103 of 513 windows with no marker beyond
+the 15 stock rules.
+
+On the repaired database, ``signoff run signoff/jocote_nce.toml -j 10
+--only routing,lvs,parasitics,slack,electrical,drc``:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 234 s
+   PASS  electrical   13 of 13 items passed, 382 s
+   PASS  parasitics   3 of 3 items passed, 385 s
+   PASS  slack        36 of 36 items passed, 387 s
+   PASS  drc          3 of 3 items passed, 723 s
+   FAIL  routing      (one pair) rules/Metal_Spacing/M6: core_clk_h4_3_3_3_net and u_walker.g_entry_slice[2].gated_clk at 123.056 91.744 um
+   figures: wire_length_um=7.3145e+05 period_ns=1 setup_slack_ns=0.004978 hold_slack_ns=0.003766
+
+The open is fixed; the spacing pair is reported at the same place, so the
+layer adjustment did not take the gated clock off M6 in the incremental
+route, and the wire was not examined further in this pass. A full
+``--release`` run on the repaired database was not made.
 
 .. list-table:: Each class before and after, sign-off figures at SS unless named
    :header-rows: 1
 
    * - Class
      - First sign-off
-     - Closure pass
+     - Closure pass, second build
    * - Insertion window, core_clk (extracted)
      - early 231.1 to 273.2, late 269.5 to 318.0 ps, 15,234 pins outside
-     - early 260.0 to 303.6, late 306.3 to 348.7 ps, 31 pins outside
+     - early 270.6 to 303.6, late 312.8 to 348.7 ps, 0 pins outside
    * - Skew, core_clk / ctrl_clk
      - 86.9 / 60.1 ps
-     - 88.7 / 61.6 ps
+     - 78.2 / 61.5 ps
    * - Static IR drop, VDD / VSS
      - 3.80% / 3.50%
      - 0.68% / 0.87%
@@ -373,7 +403,7 @@ the one left.
      - +5.0 ps (SS)
    * - Hold, worst
      - -8.4 ps (SS), -3.8 ps (TT), -3.5 ps (FF)
-     - +5.9 ps (SS), +7.6 ps (TT), +3.9 ps (FF)
+     - +7.6 ps (SS), +7.6 ps (TT), +3.8 ps (FF)
    * - Slew over 320 ps
      - 4 pins (SS), 6 pins (FF)
      - none
@@ -390,17 +420,17 @@ the one left.
      - 261.954 x 187.110 um, 54.6%
      - 265.734 x 189.810 um, 53.7%
 
-Skew is no better, because it is set by the three leaves left early (31
-pins: 8 and 16 of the fetch unit's read-data slices 1 and 3, 7 of the
-walker); every other ``core_clk`` pin lies inside the window.
-
 What is left
 ------------
 
-Three clock gates (the fetch unit's read-data slices 1 and 3 and the
-walker's entry slice 2) need 5 to 12 ps more delay and found no free row
-space within 12 um for a delay cell in either trim round. The next trim
-round should look up to 20 um away and otherwise take the gate one size
-down, which always fits in place; it was not run for want of time in this
-pass. The clock report's planted-flop fault passes only once the clean
-database passes the report, so it stays open with the window.
+- The M6 spacing pair between the walker's entry slice 2 gated clock and
+  ``core_clk_h4_3_3_3_net`` (signoff/pending). Its cause is the clock rule:
+  three times the minimum width on M6 and M7 with only twice the minimum
+  spacing (64 nm), where the technology LEF asks 72 nm beside a wire wider
+  than 33 nm, and the router holds neighbours to the rule's spacing. The
+  fix that removes the cause is a rule with three times the minimum spacing
+  on M6 and M7, which needs a new tree and route. A narrower one is a
+  routing blockage beside that wire while the gated clock is routed again.
+- A full ``make signoff`` with ``--release`` on the repaired database.
+- The ECO routes changed 884 nets beyond their own cells; sign-off's LVS
+  and parasitics checks found no open among them on the repaired database.

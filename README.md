@@ -12,58 +12,57 @@ ORFS synthesis and the project's own Tcl stages.
 
 ## Status
 
-Not signed off; one target is open. The closure pass rebuilt the layout on
-the outline fixed at RTL freeze (265.734 x 189.810 um) with a denser power
-grid, a clock wire model fitted to extraction, clock rule widths that the
-deck accepts, and two new stages on the routed database: a clock trim and a
-timing ECO, both on extracted parasitics (runs/closure/record.rst). `make
-signoff` on that database ends SIGNOFF OPEN: 29 checks passed, and the
-faults check is open. Setup,
-hold, slew, IR drop and DRC now pass in both modes at every corner. The
-insertion window is still missed by 31 of 15,235 `core_clk` clock pins,
-which arrive up to 10 ps early behind three clock gates that found no free
-row space for a delay cell; skew is 88.7 ps against 80. The planted late-flop
-fault of the clock report cannot pass for the same reason, since the report
-fails on the clean database too. In that run the walker fault named a bench
-item that does not exist (`test=inject` for `run/test=inject`); with the
-name corrected, `signoff run --only faults` catches 7 of the 8 planted
-faults, the walker's among them. Both open items stand
-in signoff/pending. The RTL is frozen at commit a3cb2be (doc/spec.rst, RTL
-freeze).
+Not signed off, and release 1.0 is not made: one pair of wires on M6 is
+open in sign-off's routing check. The closure pass's second build
+(runs/closure/record.rst) meets the insertion window and skew on extracted
+parasitics (0 of 15,412 clock pins outside 270 to 350 ps), after the clock
+trim slowed four clock gates in place where no row space was free, and
+closes setup, hold, slew, IR drop and the deck. The full sign-off on its
+final database, `make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` on
+commit a3cb2be, passed 28 checks (8 of 8 planted faults caught, the clock
+report's among them; record within 2%) and failed LVS, parasitics and
+routing on two nets that the ECO routes had changed unasked: one clock net
+open, and one gated clock net 64 nm from a wide clock-rule wire on M6. A
+route repair stage (flow/route_check.tcl) routed both again. On the repaired
+database `signoff run --only routing,lvs,parasitics,slack,electrical,drc`
+passed LVS, parasitics, slack, electrical and DRC, and the routing check
+still reports the M6 pair at the same place, which stands in
+signoff/pending. A full `--release` run on the repaired database was not
+made. The RTL has not changed since its freeze (doc/spec.rst, RTL freeze).
 
-Figures below come from the runs named in the last column. "Full sign-off"
-is `make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--record` on the final
-database that commit 6a579d1's flow built (runs/closure/record.rst,
-runs/signoff.csv).
+Figures below come from the runs named in the last column. "Sign-off" is
+the full run above; where the repaired database's `--only` run read other
+figures, both are given.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Copy rate | at least 500 beats in and 500 out per 1000 cycles | 871 in, 874 out | bench `workload`, full sign-off |
-| Deallocate rate | at least 1000 requests per 1000 cycles | 1000 (64-, 65- and 256-range lists) | bench `workload`, full sign-off |
-| Completion latency | at most 7 cycles | 6 | bench `latency`, full sign-off |
+| Copy rate | at least 500 beats in and 500 out per 1000 cycles | 871 in, 874 out | bench `workload`, sign-off |
+| Deallocate rate | at least 1000 requests per 1000 cycles | 1000 (64-, 65- and 256-range lists) | bench `workload`, sign-off |
+| Completion latency | at most 7 cycles | 6 | bench `latency`, sign-off |
 | Command slots | 8 to 24 | 8, nearest the planned 50,000 cells | runs/synth_num_cmds.rst |
-| Cells | about 50,000 (ceiling 100,000) | 61,281 at synthesis; 86,208 routed, taps included | full sign-off, `make area-report` |
+| Cells | about 50,000 (ceiling 100,000) | 61,281 at synthesis; 86,215 routed, taps included | sign-off, `make area-report` |
 | Outline | fixed at RTL freeze, 49,935 to 50,945 um2 | 265.734 x 189.810 um (50,439 um2), 53.7% | `make check-floorplan-final` |
-| Setup | WNS >= 0 in every mode and corner | +5.0 ps (SS), +116.9 ps (TT), +176.0 ps (FF) in `func` | full sign-off |
-| Hold | >= 0 in every mode and corner | +5.9 ps (SS), +7.6 ps (TT), +3.9 ps (FF), both modes | full sign-off |
-| Slew | at most 320 ps | no violation at any corner | full sign-off |
-| Routing | no overflow, no marker | 0 overflow (19.0% use), 0 markers after each stage | runs/closure/record.rst |
-| Insertion delay | 270 to 350 ps at every flop and SRAM clock pin | core_clk early 260.0 to 303.6, late 306.3 to 348.7 ps, 31 pins early; ctrl_clk 272.7 to 334.3 ps (extracted) | `make clock-report-final` |
-| Skew | at most 80 ps per domain | 88.7 ps (core_clk), 61.6 ps (ctrl_clk), extracted | `make clock-report-final` |
+| Setup | WNS >= 0 in every mode and corner | +5.0 ps (SS), +116.9 ps (TT), +174.9 ps (FF), both modes; the same after the repair | sign-off |
+| Hold | >= 0 in every mode and corner | +7.6 ps (SS), +7.6 ps (TT), +3.8 ps (FF), both modes; FF +3.8 ps after the repair | sign-off |
+| Slew | at most 320 ps | no violation at any corner | sign-off |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers; sign-off: one M6 spacing pair open (signoff/pending) | sign-off, runs/closure/record.rst |
+| Insertion delay | 270 to 350 ps at every flop and SRAM clock pin | core_clk early 270.6 to 303.6, late 312.8 to 348.7 ps; ctrl_clk early 272.7 to 288.7, late 316.5 to 334.2 ps; 0 pins outside (extracted, SS) | `make clock-report-final` |
+| Skew | at most 80 ps per domain | 78.2 ps (core_clk), 61.5 ps (ctrl_clk), extracted | `make clock-report-final` |
 | Hold buffers | at most 10% of standard-cell area | 6.87% | `make hold-buffers` |
 | SLVT share | at most 25% of cells | 8.27% | `make vt-mix` |
-| Static IR drop | at most 3% per rail | 0.68% (VDD), 0.87% (VSS) | full sign-off |
-| DRC | no error beyond a stock block's | none in the sampled windows | full sign-off |
-| LVS | every pin on its net | passes (metal traced to cell pins; the kit has no device deck) | full sign-off |
-| Equivalence | final netlist equal to the synthesized one and the RTL | passes; 8 of 49,113 RTL points on random cycles | full sign-off |
+| Static IR drop | at most 3% per rail | 0.68% (VDD), 0.87% (VSS) | sign-off |
+| DRC | no error beyond a stock block's | none in the sampled windows (103 of 513) | sign-off |
+| LVS | every pin on its net | passes after the route repair (one open clock net before it); metal traced to cell pins, the kit has no device deck | sign-off |
+| Equivalence | final netlist equal to the synthesized one and the RTL | passes; 8 of 49,113 RTL points on random cycles | sign-off |
 | Scan | 16 chains, each in one domain | 16 chains shift on the final netlist | `make scan-shift` |
 | Reset | no unknown control output after reset | 0 of 17 | `make reset-xcheck` |
-| Power | reported | 127.0 mW on the workload's activity (SRAM power estimated) | full sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | full sign-off |
-| Coverage | 90% of lines and branches | passes | full sign-off |
-| Hand-off views | rebuild equal to the committed ones | 8 of 8 equal; models within 1.3 ps of flat timing | full sign-off, `make handoff` |
+| Power | reported | 127.0 mW on the workload's activity (SRAM power estimated) | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off |
+| Planted faults | each caught | 8 of 8 | sign-off |
+| Hand-off views | rebuild equal to the committed ones | 8 of 8 equal; models within 1.3 ps of flat timing | sign-off, `make handoff` |
 
 ## Layout of the repository
 
@@ -95,7 +94,7 @@ project configures it in signoff/ and does not wrap or copy it.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `make place`, `make cts`, `make route`, `make clock-trim`, `make timing-eco`, `make final` | Flow stages; each writes a database under build/jocote_nce/. The clock trim and the timing ECO work on the routed database with extracted parasitics and route only the nets they change |
+| `make synth`, `make place`, `make cts`, `make route`, `make clock-trim`, `make timing-eco`, `make final` | Flow stages; each writes a database under build/jocote_nce/. The clock trim and the timing ECO work on the routed database with extracted parasitics and route only the nets they change; the route repair stage (`5_6_route_check`) routes the nets listed in flow/reroute_nets.txt again from fresh guides |
 | `make clock-report`, `make clock-report-final`, `make clock-report-corners`, `make own-checks` | Insertion delay by endpoint group after the tree and on extracted parasitics (SS judged, TT and FF for information); hold-buffer area, SLVT share, scan shift and four-state reset checks |
 | `make clock-correlation` | The tree stage's clock arrivals against extraction of the routed tree, by endpoint group |
 | `make handoff`, `make handoff-update` | Hand-off views from the final database (doc/integration.rst); the second copies the small ones into handoff/ |
@@ -140,11 +139,24 @@ checkout sits on a small disk.
   has no antenna rules and no device-level LVS deck, so those checks traced
   metal to the cells' and macros' pins only.
 - The own checks' self-tests stand as faults in the sign-off configuration
-  and run with every sign-off. The clock report's fault cannot pass while the
-  clean database misses the insertion window.
+  and run with every sign-off (8 of 8 caught).
 - Only R0 keeps every pin of the block on its routing track; a mirrored
   copy has its M4 and M6 (or M5 and M7) pins 8 nm off one set of tracks
   (doc/integration.rst).
-- The clock trim found no free row space for three clock gates in the
-  fetch unit's read-data rows and the walker; the next trim round should
-  look further away or size those gates down (runs/closure/record.rst).
+- The insertion window is met with little to spare: the earliest
+  `core_clk` pin is 0.6 ps above 270 ps and the latest 1.3 ps below 350 ps
+  (SS, extracted). Four clock gates with no free row space beside them were
+  slowed in place by taking the regular-Vt flavour of the same cell.
+- The clock rule's wires on M6 and M7 are three times the minimum width
+  with twice the minimum spacing (64 nm), but the technology LEF asks 72 nm
+  beside a wire wider than 33 nm, and the router holds neighbours to the
+  rule's spacing. After the clock trim one gated clock net ran 64 nm from
+  such a wire; the route repair stage routed it again below M6. A rule with
+  three times the spacing on M6 and M7 would remove the cause, and needs a
+  new tree and route.
+- The detailed router's repair passes in the ECO stages reroute nets that
+  the stages did not ask for (884 in the timing ECO). One of them came back
+  open on the second closure build. The route repair stage routes the nets
+  that sign-off named again from fresh guides (flow/reroute_nets.txt, each
+  with its finding); the other rerouted nets rely on sign-off's LVS, routing
+  and parasitics checks, which found no other open.
