@@ -25,7 +25,7 @@ HANDOFF_LARGE = jocote_nce.odb jocote_nce.gds jocote_nce.v jocote_nce.spef
 HANDOFF_REPORTS = model_vs_flat.txt mirror.txt \
   insertion_delay_TT.txt insertion_delay_FF.txt
 
-.PHONY: handoff handoff-update test-handoff
+.PHONY: handoff handoff-update test-handoff release-views test-release-views
 .PRECIOUS: $(HANDOFF_DIR)/work/flat_%.txt $(HANDOFF_DIR)/work/view_%.txt $(HANDOFF_DIR)/work/compare_%.txt
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL) $(HANDOFF_LARGE) $(HANDOFF_REPORTS))
 
@@ -33,6 +33,18 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL) $(HANDOFF_LARGE) $(HANDOFF
 handoff-update: handoff
 	mkdir -p $(ROOT)/handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL)) $(ROOT)/handoff/
+
+# Sizes and SHA-256 sums of the large views, the table of the release
+# notes (doc/release.rst, Views)
+release-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LARGE))
+	$(ROOT)/scripts/release_views.sh $(HANDOFF_DIR)
+
+# The table must not be written from a folder without the views
+test-release-views:
+	@mkdir -p $(BUILD)/test_release_views
+	@if $(ROOT)/scripts/release_views.sh $(BUILD)/test_release_views >/dev/null 2>&1; then \
+	  echo "release_views: passed on a folder without views"; exit 1; \
+	else echo "release_views: fails on a folder without views, as it must"; fi
 
 # Routed database, layout, netlist and parasitics as the final stage wrote
 # them

@@ -18,18 +18,28 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# The listed nets get guides below M6. The clock rule's wires on M6 and M7
-# are three times the minimum width, for which the technology LEF asks 72 nm
-# of spacing, while the router holds its neighbours to the rule's doubled
-# spacing of 64 nm: after the clock trim a gated clock net ran 64 nm from
-# such a wire for 11 um, which sign-off's routing check found. Below M6 the
-# rule's wires are of minimum width. Only the listed nets are routed
-# globally here, so the adjustment touches no other net. On the second
-# closure build the spacing pair was still reported after this stage, so the
-# incremental route did not keep the net off M6 (the closure record, Route
-# repair).
-set_global_routing_layer_adjustment M6 1.0
-set_global_routing_layer_adjustment M7 1.0
+# The listed nets are routed under a rule of their own on M6 and M7: minimum
+# width, and the spacing that the technology LEF asks beside the clock
+# rule's wires there (three times the minimum width). The router holds a
+# net's neighbours to the larger of the two nets' rule spacings, and the
+# clock rule's doubled spacing (64 nm) is below the 72 nm that the LEF's
+# spacing table gives for wires over 33 nm wide: after the clock trim a
+# gated clock net ran 64 nm from such a wire for 11 um, which sign-off's
+# routing check found. A global-route layer adjustment of 1.0 on M6 and M7
+# did not keep that net off M6 (the closure record, Route repair).
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set widths {}
+set spacings {}
+foreach layer {M6 M7} {
+  set tech_layer [$tech findLayer $layer]
+  set width [$tech_layer getWidth]
+  lappend widths $layer [expr {double($width) / $dbu}]
+  lappend spacings $layer [expr {double([$tech_layer getSpacing [expr {3 * $width}] 0]) / $dbu}]
+}
+puts "route repair: rule leaf_wide_spacing, widths $widths, spacings $spacings"
+create_ndr -name leaf_wide_spacing -width $widths -spacing $spacings
+set leaf_rule [$block findNonDefaultRule leaf_wide_spacing]
 
 # A net's wire as its encoded opcodes and values
 proc wire_code {net} {
@@ -106,6 +116,7 @@ foreach line [split [read $list_file] "\n"] {
     error "route repair: no net $name in the timing ECO's database"
   }
   lappend nets $name
+  [$block findNet $name] setNonDefaultRule $leaf_rule
 }
 close $list_file
 
