@@ -207,3 +207,21 @@ each run that decided something is in the file named in the last column.
      - LVS passes; one M6 spacing pair left
      - 26,040
      - closure/record.rst
+   * - Closure pass, second build, route repair with its own spacing rule
+     - listed nets routed again with 72 nm spacing on M6 and M7
+     - +5.0 (SS), +118.4 (TT), +174.7 (FF)
+     - 0
+     - +6.0 (SS), +7.6 (TT), +3.8 (FF)
+     - 0
+     - 0 router markers; sign-off routing passes
+     - 26,040
+     - closure/record.rst
+   * - Release 1.0 sign-off
+     - final database of commit 4113720, ``signoff run --release``
+     - +5.0 (SS), +118.4 (TT), +174.7 (FF)
+     - 0
+     - +6.0 (SS), +7.6 (TT), +3.8 (FF)
+     - 0
+     - SIGNOFF PASS
+     - 26,040
+     - closure/record.rst, ../doc/release.rst

@@ -324,10 +324,12 @@ the rule's doubled spacing of 64 nm. The earlier builds had no such pair.
 Comparing the wires of every net before and after the timing ECO showed 884
 nets rerouted beyond the ECO's own cells (reports/route_check.txt).
 
-A route repair stage (flow/route_check.tcl, 5_6_route_check) now reads the
+A route repair stage (flow/route_check.tcl, 5_6_route_check) reads the
 nets to route again from flow/reroute_nets.txt, each with the finding that
-named it, rips them up and routes them from fresh guides kept below M6, and
-reports the nets its own route changes beyond the list. On this build:
+named it, rips them up, routes them from fresh guides, and reports the nets
+its own route changes beyond the list. Its first version set a global-route
+layer adjustment of 1.0 on M6 and M7 to keep the listed nets below M6. On
+this build:
 
 ::
 
@@ -335,6 +337,28 @@ reports the nets its own route changes beyond the list. On this build:
    2 listed nets routed again from fresh guides (net11839, u_walker.g_entry_slice\[2\].gated_clk), 0 router markers
    nets whose wires this route changed beyond the list: 22 (information)
    (22 net names follow)
+
+That closed the open, but the spacing pair stood at the same place (Sign-off
+below): the incremental route kept the gated clock on M6. The second version
+gives the listed nets a rule of their own on M6 and M7, minimum width and
+the spacing that the technology layer gives beside a wire three times the
+minimum width (72 nm, read from the LEF's spacing table), so that the router
+holds their neighbours, the clock rule's wires among them, to 72 nm. On this
+build (``make final NUM_CORES=14``, commit 4113720):
+
+::
+
+   route repair: rule leaf_wide_spacing, widths M6 0.032 M7 0.032, spacings M6 0.072 M7 0.072
+   2 listed nets routed again from fresh guides (net11839, u_walker.g_entry_slice\[2\].gated_clk), 0 router markers
+   nets whose wires this route changed beyond the list: 75 (information)
+   [INFO DRT-0267] cpu time = 03:15:42, elapsed time = 00:16:10, memory = 20896.15 (MB), peak = 22627.01 (MB)
+
+The gated clock's long M6 run now lies at y = 93.712 um (x 118.800 to
+128.556 um), 2 um from the clock-rule wire; a 1.4 um stub stays at
+y = 91.856 um, 128 nm from it (odb::dumpDecoder4Net on the repaired
+database). The final clock report is unchanged by the repair: core_clk
+early 270.6 to 303.6 ps, late 312.8 to 348.7 ps, skew 78.2 ps; ctrl_clk
+skew 61.5 ps; 0 pins outside.
 
 Sign-off
 --------
@@ -377,8 +401,40 @@ On the repaired database, ``signoff run signoff/jocote_nce.toml -j 10
 
 The open is fixed; the spacing pair is reported at the same place, so the
 layer adjustment did not take the gated clock off M6 in the incremental
-route, and the wire was not examined further in this pass. A full
-``--release`` run on the repaired database was not made.
+route.
+
+With the route repair's own spacing rule (commit 4113720), ``signoff run
+signoff/jocote_nce.toml -j 8 --only routing,lvs,parasitics`` on the new
+final database:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 257 s
+   PASS  parasitics   3 of 3 items passed, 400 s
+   FAIL  routing      6 of 7 items passed, 729 s
+           fail pending/rules/Metal_Spacing/M6: nothing fails under the pending row jocote_nce:routing:rules/Metal_Spacing/M6: remove the row
+
+The row was removed from signoff/pending. The release run on that database
+(``make -j4 signoff NUM_CORES=14`` for the project's checks and views, all
+passing, then ``signoff run signoff/jocote_nce.toml -j 14 --release``):
+
+::
+
+   PASS  lock, rebuilt, size, structure, design, bench, coverage, crossings
+   PASS  equiv, placement, lvs, grid, power, electrical, parasitics, corners
+   PASS  slack, gatesim, mutants, drc, ir, macros, rtl, exceptions, clocks
+   PASS  constrained, sdc, goals
+   PASS  routing      6 of 6 items passed, 2193 s
+   PASS  faults       8 of 8 items passed, 218 s
+   PASS  record       19 of 19 items passed, 0 s
+   N/A   frozen, antenna, levels
+   SIGNOFF PASS jocote_nce: 31 passed; not applicable: frozen, antenna, levels
+
+Setup +5.0, +118.4 and +174.7 ps and hold +6.0, +7.6 and +3.8 ps at SS, TT
+and FF; IR drop 0.68% and 0.87%; power 127.0 mW. The make run had been
+given ``--release --record`` together, which the command refuses ("write it
+in a run of your own"), so sign-off was started again with ``--release``
+alone, and a further full run with ``--record`` wrote runs/signoff.csv.
 
 .. list-table:: Each class before and after, sign-off figures at SS unless named
    :header-rows: 1
@@ -419,18 +475,21 @@ route, and the wire was not examined further in this pass. A full
    * - Outline
      - 261.954 x 187.110 um, 54.6%
      - 265.734 x 189.810 um, 53.7%
+   * - Routing check
+     - passes
+     - passes after the route repair (6 of 6)
 
 What is left
 ------------
 
-- The M6 spacing pair between the walker's entry slice 2 gated clock and
-  ``core_clk_h4_3_3_3_net`` (signoff/pending). Its cause is the clock rule:
-  three times the minimum width on M6 and M7 with only twice the minimum
-  spacing (64 nm), where the technology LEF asks 72 nm beside a wire wider
-  than 33 nm, and the router holds neighbours to the rule's spacing. The
-  fix that removes the cause is a rule with three times the minimum spacing
-  on M6 and M7, which needs a new tree and route. A narrower one is a
-  routing blockage beside that wire while the gated clock is routed again.
-- A full ``make signoff`` with ``--release`` on the repaired database.
-- The ECO routes changed 884 nets beyond their own cells; sign-off's LVS
-  and parasitics checks found no open among them on the repaired database.
+- Nothing in signoff/pending. The cause of the M6 pair stays: the clock
+  rule's spacing on M6 and M7 (64 nm) is below the LEF's 72 nm beside its
+  own wires, and only the nets that sign-off names get the route repair's
+  rule. A clock rule with three times the minimum spacing there needs a new
+  tree and route, and was not built.
+- The clock trim does not put the nets of a cell that it swaps to another
+  flavour on its own routing list; the router's repair reroutes them
+  unasked, as it did with the walker's gated clock.
+- The ECO routes changed 884 nets beyond their own cells and the route
+  repair 75 more; sign-off's LVS, routing and parasitics checks pass on the
+  final database, and nothing else checks those nets.

@@ -1,4 +1,4 @@
-# Jocote-NCE
+# Jocote-NCE, release 1.0
 
 Jocote-NCE is the NVMe Copy and Dataset Management (deallocate) offload
 engine of the DPU's storage-emulation tile. It takes 64-byte submission
@@ -12,27 +12,27 @@ ORFS synthesis and the project's own Tcl stages.
 
 ## Status
 
-Not signed off, and release 1.0 is not made: one pair of wires on M6 is
-open in sign-off's routing check. The closure pass's second build
-(runs/closure/record.rst) meets the insertion window and skew on extracted
-parasitics (0 of 15,412 clock pins outside 270 to 350 ps), after the clock
-trim slowed four clock gates in place where no row space was free, and
-closes setup, hold, slew, IR drop and the deck. The full sign-off on its
-final database, `make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` on
-commit a3cb2be, passed 28 checks (8 of 8 planted faults caught, the clock
-report's among them; record within 2%) and failed LVS, parasitics and
-routing on two nets that the ECO routes had changed unasked: one clock net
-open, and one gated clock net 64 nm from a wide clock-rule wire on M6. A
-route repair stage (flow/route_check.tcl) routed both again. On the repaired
-database `signoff run --only routing,lvs,parasitics,slack,electrical,drc`
-passed LVS, parasitics, slack, electrical and DRC, and the routing check
-still reports the M6 pair at the same place, which stands in
-signoff/pending. A full `--release` run on the repaired database was not
-made. The RTL has not changed since its freeze (doc/spec.rst, RTL freeze).
+Release 1.0, signed off: `signoff run signoff/jocote_nce.toml --release`
+ends SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on
+the final database built from commit 4113720, and every project check
+passes on it, the final clock report among them. The release notes are in
+doc/release.rst (the run, the hand-off views with their sums, known
+limitations), and the integration notes in doc/integration.rst.
 
-Figures below come from the runs named in the last column. "Sign-off" is
-the full run above; where the repaired database's `--only` run read other
-figures, both are given.
+Closed: every target of the specification in the table below, at SS, TT
+and FF, with nothing in signoff/pending. The closure pass
+(runs/closure/record.rst) met the insertion window and skew on extracted
+parasitics (0 of 15,412 clock pins outside 270 to 350 ps), IR drop, the
+deck, port timing and slew; its route repair stage routed again the two
+nets that sign-off had named after the ECO routes (one open clock net, one
+gated clock net 64 nm from a wide clock-rule wire on M6). Open: nothing in
+the pending list; the known limitations below stand. The RTL has not
+changed since its freeze (doc/spec.rst, RTL freeze).
+
+"Sign-off" in the table is the release run on commit 4113720's final
+database (`make -j4 signoff NUM_CORES=14` for the project's checks and
+views, then `signoff run signoff/jocote_nce.toml -j 14 --release`); a second
+full run with `--record` wrote runs/signoff.csv from the same database.
 
 ## Targets and results
 
@@ -44,17 +44,17 @@ figures, both are given.
 | Command slots | 8 to 24 | 8, nearest the planned 50,000 cells | runs/synth_num_cmds.rst |
 | Cells | about 50,000 (ceiling 100,000) | 61,281 at synthesis; 86,215 routed, taps included | sign-off, `make area-report` |
 | Outline | fixed at RTL freeze, 49,935 to 50,945 um2 | 265.734 x 189.810 um (50,439 um2), 53.7% | `make check-floorplan-final` |
-| Setup | WNS >= 0 in every mode and corner | +5.0 ps (SS), +116.9 ps (TT), +174.9 ps (FF), both modes; the same after the repair | sign-off |
-| Hold | >= 0 in every mode and corner | +7.6 ps (SS), +7.6 ps (TT), +3.8 ps (FF), both modes; FF +3.8 ps after the repair | sign-off |
+| Setup | WNS >= 0 in every mode and corner | +5.0 ps (SS), +118.4 ps (TT), +174.7 ps (FF), both modes | sign-off |
+| Hold | >= 0 in every mode and corner | +6.0 ps (SS), +7.6 ps (TT), +3.8 ps (FF), both modes | sign-off |
 | Slew | at most 320 ps | no violation at any corner | sign-off |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers; sign-off: one M6 spacing pair open (signoff/pending) | sign-off, runs/closure/record.rst |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers; sign-off's routing check passes (6 of 6) | sign-off, runs/closure/record.rst |
 | Insertion delay | 270 to 350 ps at every flop and SRAM clock pin | core_clk early 270.6 to 303.6, late 312.8 to 348.7 ps; ctrl_clk early 272.7 to 288.7, late 316.5 to 334.2 ps; 0 pins outside (extracted, SS) | `make clock-report-final` |
 | Skew | at most 80 ps per domain | 78.2 ps (core_clk), 61.5 ps (ctrl_clk), extracted | `make clock-report-final` |
 | Hold buffers | at most 10% of standard-cell area | 6.87% | `make hold-buffers` |
 | SLVT share | at most 25% of cells | 8.27% | `make vt-mix` |
 | Static IR drop | at most 3% per rail | 0.68% (VDD), 0.87% (VSS) | sign-off |
 | DRC | no error beyond a stock block's | none in the sampled windows (103 of 513) | sign-off |
-| LVS | every pin on its net | passes after the route repair (one open clock net before it); metal traced to cell pins, the kit has no device deck | sign-off |
+| LVS | every pin on its net | passes (7 of 7); metal traced to cell pins, the kit has no device deck | sign-off |
 | Equivalence | final netlist equal to the synthesized one and the RTL | passes; 8 of 49,113 RTL points on random cycles | sign-off |
 | Scan | 16 chains, each in one domain | 16 chains shift on the final netlist | `make scan-shift` |
 | Reset | no unknown control output after reset | 0 of 17 | `make reset-xcheck` |
@@ -98,6 +98,7 @@ project configures it in signoff/ and does not wrap or copy it.
 | `make clock-report`, `make clock-report-final`, `make clock-report-corners`, `make own-checks` | Insertion delay by endpoint group after the tree and on extracted parasitics (SS judged, TT and FF for information); hold-buffer area, SLVT share, scan shift and four-state reset checks |
 | `make clock-correlation` | The tree stage's clock arrivals against extraction of the routed tree, by endpoint group |
 | `make handoff`, `make handoff-update` | Hand-off views from the final database (doc/integration.rst); the second copies the small ones into handoff/ |
+| `make release-views` | Sizes and SHA-256 sums of the large hand-off views, the table of doc/release.rst |
 | `make check-floorplan-final`, `make area-report`, `make picture-final` | Outline, utilization, pins, layers and chains on the final database; areas by kind; picture of the routed GDS |
 | `make check-floorplan` | Holds the placed database and the flow settings to the floorplan and scan targets |
 | `make signoff` | Rebuilds everything to the final database and runs the project's checks and the full sign-off |
@@ -151,12 +152,13 @@ checkout sits on a small disk.
   with twice the minimum spacing (64 nm), but the technology LEF asks 72 nm
   beside a wire wider than 33 nm, and the router holds neighbours to the
   rule's spacing. After the clock trim one gated clock net ran 64 nm from
-  such a wire; the route repair stage routed it again below M6. A rule with
-  three times the spacing on M6 and M7 would remove the cause, and needs a
-  new tree and route.
+  such a wire; the route repair stage routed it again under a rule of its
+  own with 72 nm spacing on M6 and M7. A clock rule with that spacing would
+  remove the cause, and needs a new tree and route.
 - The detailed router's repair passes in the ECO stages reroute nets that
   the stages did not ask for (884 in the timing ECO). One of them came back
   open on the second closure build. The route repair stage routes the nets
   that sign-off named again from fresh guides (flow/reroute_nets.txt, each
-  with its finding); the other rerouted nets rely on sign-off's LVS, routing
-  and parasitics checks, which found no other open.
+  with its finding), and its own route changed 75 nets more; the other
+  rerouted nets rely on sign-off's LVS, routing and parasitics checks, which
+  pass on the final database.
