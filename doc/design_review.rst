@@ -107,8 +107,8 @@ runs recorded under runs/.
      - One trunk buffer, four levels of 4-way H nodes in LVT or SLVT, and the
        ICG as leaf driver of at most about 30 flops.
      - Clock tree run with the insertion report by endpoint group: 268.3 to
-       356.2 ps on estimated wires (runs/cts/record.rst), 231.1 to 318.0 ps
-       extracted (open, runs/signoff/record.rst)
+       356.2 ps on estimated wires (Clock trees and repair), 231.1 to 318.0 ps
+       extracted (open, First full sign-off)
    * - R12
      - Aiming SRAM pins at 270 ps and flops at 350 ps puts both outside the
        window once the 5% OCV is applied, and SRAM hold fails at FF.
@@ -125,7 +125,7 @@ runs recorded under runs/.
      - Vertical M7 straps with M6-M7 and M7-M8 via arrays.
      - Placement run in CI (passes); the sign-off grid check passes on the
        final database, and the static drop is 3.80% on VDD against 3%
-       (open, runs/signoff/record.rst)
+       (open, First full sign-off)
    * - S1
      - A slot reused after an early error, while its old list reads are still
        in flight, takes the old command's beats as its own ranges.

@@ -363,7 +363,7 @@ takes the low end of each pin's range, which is about a quarter below the
 high end on the tree's buffers (BUFx24 input 1.70 against 2.27 fF), so every
 stage drives a lighter load with a sharper slew. On one flop of the first
 routed pass the two parts were 26.2 ps of derate and 13.7 ps of capacitance
-range (runs/closure/record.rst, stage by stage).
+range (Closure on the frozen outline, Early against late arrival).
 
 With a spread ``s`` between early and late arrival, a pin meets the window
 when its late arrival lies between 270 + ``s`` and 350 ps, and a domain meets
@@ -457,7 +457,7 @@ RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
 The areas measured on the final database of the first full sign-off
-(``make area-report``, runs/signoff/record.rst) are below. Fill and decap
+(``make area-report``, First full sign-off) are below. Fill and decap
 cells are left out.
 
 .. list-table::

@@ -224,4 +224,4 @@ each run that decided something is in the file named in the last column.
      - 0
      - SIGNOFF PASS
      - 26,040
-     - closure/record.rst, ../doc/release.rst
+     - closure/record.rst

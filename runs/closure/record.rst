@@ -1,7 +1,7 @@
 Closure on the frozen outline
 =============================
 
-The first full sign-off (runs/signoff/record.rst) ended open in five classes:
+The first full sign-off (First full sign-off) ended open in five classes:
 the insertion window and skew of ``core_clk``, static IR drop, two deck rules,
 a few port paths in setup and hold, and ten slew pins. This pass rebuilds the
 layout on the outline fixed at RTL freeze, die 265.734 x 189.810 um and core

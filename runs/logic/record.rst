@@ -2,7 +2,7 @@ Logic checks before the final database
 ======================================
 
 The logic and gate-level checks of ``signoff run`` were first run on the
-global-routed database of the first full pass (route/record.rst), through a
+global-routed database of the first full pass (Routing), through a
 scratch copy of the configuration whose ``files.odb`` names that database.
 They judge the netlist, so the results carry over to the final database
 except where the RTL changed since.

@@ -93,6 +93,6 @@ The worst paths now run from the core reset synchronizer's output
 (``u_core_reset.rst_n``) through its buffer tree and a NOR gate to the
 ``be_cpl_ready`` output (550 ps budget), -75.8 ps and -70.5 ps, then
 internal reset-fanout paths near -39 ps. The clock-tree stage's repair
-closes them (cts/record.rst: +1.8 ps at SS with propagated clocks). The
-database is identical, byte for byte, to the one that cts/record.rst and
-route/record.rst start from.
+closes them (Clock trees and repair: +1.8 ps at SS with propagated clocks). The
+database is identical, byte for byte, to the one that Clock trees and repair
+and Routing start from.

@@ -29,7 +29,7 @@ tree than about routing.
 Balanced tree
 -------------
 
-The second attempt used the balanced tree of cts/record.rst. Its first global
+The second attempt used the balanced tree of Clock trees and repair. Its first global
 route overflowed five gcells on M4 and M6 at the east edge, where about 1,200
 ``be_`` pins escape next to the tree's double-width wires:
 
@@ -88,7 +88,7 @@ So the two trees do track across the corners, and the ``ctrl_clk`` root was
 left as it is. ``flow/global_route.tcl`` now sets the tree stage's clock wire
 and repairs hold on the global route's own parasitics with an 8 ps margin.
 Run ``make route`` stage ``global_route`` on the tree database of
-cts/record.rst (4 threads, about 10 minutes): no overflow (19.97% use, 874 mm
+Clock trees and repair (4 threads, about 10 minutes): no overflow (19.97% use, 874 mm
 as before), 7 buffers from electrical repair, setup repair on 10 endpoints,
 1,084 hold buffers (+0.3% area) for 1,079 endpoints under the margin, nearly
 all scan inputs. The incremental route after them finished. From
@@ -107,7 +107,7 @@ Detailed route of the first full pass
 Detailed route of that global route (12 threads) ran 19 passes in 77
 minutes and settled between 137 and 168 markers from the fourteenth pass on
 (32,995 after the first, 1,168 after the fifth, 338 after the tenth). It was
-stopped there, since the RTL had changed in the meantime (logic/record.rst).
+stopped there, since the RTL had changed in the meantime (Logic checks before the final database).
 The report after the fifteenth pass:
 
 .. code-block:: text
@@ -135,7 +135,7 @@ Second full pass: global route
 ------------------------------
 
 The placement with the ``be_`` pins between the banks and the tree of
-cts/record.rst (third placement) went through global route at 8 threads
+Clock trees and repair (third placement) went through global route at 8 threads
 (commit a898364): no overflow at 19.64% use, 864 mm of wire, four buffers
 from electrical repair, setup repair on 23 endpoints, and hold repair on
 2,073 endpoints under the 8 ps margin (+0.6% area). No antenna violations

@@ -3,8 +3,8 @@ First full sign-off
 
 ``make signoff NUM_CORES=10 SIGNOFF_ARGS=--record`` ran on the final
 database of the second full pass (commit 468f639: placement with the
-``be_`` pins between the banks, the tree of cts/record.rst, global and
-detailed route and the route ECO of route/record.rst). The project's own
+``be_`` pins between the banks, the tree of Clock trees and repair, global and
+detailed route and the route ECO of Routing). The project's own
 checks ran first, then ``signoff run signoff/jocote_nce.toml`` in both modes
 at every corner, which took 33 minutes. Its verdict:
 

@@ -15,19 +15,20 @@ ORFS synthesis and the project's own Tcl stages.
 Release 1.0, signed off: `signoff run signoff/jocote_nce.toml --release`
 ends SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on
 the final database built from commit 4113720, and every project check
-passes on it, the final clock report among them. The release notes are in
-doc/release.rst (the run, the hand-off views with their sums, known
-limitations), and the integration notes in doc/integration.rst.
+passes on it, the final clock report among them. The release notes
+(Jocote-NCE release 1.0, under doc/) give the run, the hand-off views with
+their sums and the known limitations; the integration notes (Jocote-NCE
+integration notes) are for the engineer who places the block.
 
 Closed: every target of the specification in the table below, at SS, TT
 and FF, with nothing in signoff/pending. The closure pass
-(runs/closure/record.rst) met the insertion window and skew on extracted
+(Closure on the frozen outline, under runs/) met the insertion window and skew on extracted
 parasitics (0 of 15,412 clock pins outside 270 to 350 ps), IR drop, the
 deck, port timing and slew; its route repair stage routed again the two
 nets that sign-off had named after the ECO routes (one open clock net, one
 gated clock net 64 nm from a wide clock-rule wire on M6). Open: nothing in
 the pending list; the known limitations below stand. The RTL has not
-changed since its freeze (doc/spec.rst, RTL freeze).
+changed since its freeze (Jocote-NCE specification, RTL freeze).
 
 "Sign-off" in the table is the release run on commit 4113720's final
 database (`make -j4 signoff NUM_CORES=14` for the project's checks and
@@ -41,13 +42,13 @@ full run with `--record` wrote runs/signoff.csv from the same database.
 | Copy rate | at least 500 beats in and 500 out per 1000 cycles | 871 in, 874 out | bench `workload`, sign-off |
 | Deallocate rate | at least 1000 requests per 1000 cycles | 1000 (64-, 65- and 256-range lists) | bench `workload`, sign-off |
 | Completion latency | at most 7 cycles | 6 | bench `latency`, sign-off |
-| Command slots | 8 to 24 | 8, nearest the planned 50,000 cells | runs/synth_num_cmds.rst |
+| Command slots | 8 to 24 | 8, nearest the planned 50,000 cells | Trial synthesis and the choice of NUM_CMDS |
 | Cells | about 50,000 (ceiling 100,000) | 61,281 at synthesis; 86,215 routed, taps included | sign-off, `make area-report` |
 | Outline | fixed at RTL freeze, 49,935 to 50,945 um2 | 265.734 x 189.810 um (50,439 um2), 53.7% | `make check-floorplan-final` |
 | Setup | WNS >= 0 in every mode and corner | +5.0 ps (SS), +118.4 ps (TT), +174.7 ps (FF), both modes | sign-off |
 | Hold | >= 0 in every mode and corner | +6.0 ps (SS), +7.6 ps (TT), +3.8 ps (FF), both modes | sign-off |
 | Slew | at most 320 ps | no violation at any corner | sign-off |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers; sign-off's routing check passes (6 of 6) | sign-off, runs/closure/record.rst |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers; sign-off's routing check passes (6 of 6) | sign-off; Closure on the frozen outline |
 | Insertion delay | 270 to 350 ps at every flop and SRAM clock pin | core_clk early 270.6 to 303.6, late 312.8 to 348.7 ps; ctrl_clk early 272.7 to 288.7, late 316.5 to 334.2 ps; 0 pins outside (extracted, SS) | `make clock-report-final` |
 | Skew | at most 80 ps per domain | 78.2 ps (core_clk), 61.5 ps (ctrl_clk), extracted | `make clock-report-final` |
 | Hold buffers | at most 10% of standard-cell area | 6.87% | `make hold-buffers` |
@@ -97,8 +98,8 @@ project configures it in signoff/ and does not wrap or copy it.
 | `make synth`, `make place`, `make cts`, `make route`, `make clock-trim`, `make timing-eco`, `make final` | Flow stages; each writes a database under build/jocote_nce/. The clock trim and the timing ECO work on the routed database with extracted parasitics and route only the nets they change; the route repair stage (`5_6_route_check`) routes the nets listed in flow/reroute_nets.txt again from fresh guides |
 | `make clock-report`, `make clock-report-final`, `make clock-report-corners`, `make own-checks` | Insertion delay by endpoint group after the tree and on extracted parasitics (SS judged, TT and FF for information); hold-buffer area, SLVT share, scan shift and four-state reset checks |
 | `make clock-correlation` | The tree stage's clock arrivals against extraction of the routed tree, by endpoint group |
-| `make handoff`, `make handoff-update` | Hand-off views from the final database (doc/integration.rst); the second copies the small ones into handoff/ |
-| `make release-views` | Sizes and SHA-256 sums of the large hand-off views, the table of doc/release.rst |
+| `make handoff`, `make handoff-update` | Hand-off views from the final database (Jocote-NCE integration notes, Views); the second copies the small ones into handoff/ |
+| `make release-views` | Sizes and SHA-256 sums of the large hand-off views, the table of the release notes (Jocote-NCE release 1.0, Views) |
 | `make check-floorplan-final`, `make area-report`, `make picture-final` | Outline, utilization, pins, layers and chains on the final database; areas by kind; picture of the routed GDS |
 | `make check-floorplan` | Holds the placed database and the flow settings to the floorplan and scan targets |
 | `make signoff` | Rebuilds everything to the final database and runs the project's checks and the full sign-off |
@@ -143,7 +144,7 @@ checkout sits on a small disk.
   and run with every sign-off (8 of 8 caught).
 - Only R0 keeps every pin of the block on its routing track; a mirrored
   copy has its M4 and M6 (or M5 and M7) pins 8 nm off one set of tracks
-  (doc/integration.rst).
+  (Jocote-NCE integration notes, Placement).
 - The insertion window is met with little to spare: the earliest
   `core_clk` pin is 0.6 ps above 270 ps and the latest 1.3 ps below 350 ps
   (SS, extracted). Four clock gates with no free row space beside them were
