@@ -4,7 +4,9 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(ROOT)/build/jocote_nce
-NUM_CORES ?= 8
+# Detailed routing repeats exactly only at one thread count, and releases
+# are built at this one.
+NUM_CORES ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
@@ -43,9 +45,7 @@ clock_trim_INPUTS = $(SETUP) $(ROOT)/flow/clock_trim.tcl $(ROOT)/flow/clock_tree
   $(ROOT)/flow/extract.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_3_route_eco.odb
 timing_eco_INPUTS = $(SETUP) $(ROOT)/flow/timing_eco.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl \
   $(ROOT)/flow/corners.tcl $(BUILD)/5_4_clock_trim.odb
-route_check_INPUTS = $(SETUP) $(ROOT)/flow/route_check.tcl $(ROOT)/flow/reroute_nets.txt $(ROOT)/flow/eco.tcl $(BUILD)/5_4_clock_trim.odb \
-  $(BUILD)/5_5_timing_eco.odb
-finish_INPUTS = $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_6_route_check.odb
+finish_INPUTS = $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_5_timing_eco.odb
 
 .PHONY: all synth floorplan pins taps pdn place check-floorplan test-check-floorplan clean FORCE
 all: place check-floorplan
@@ -80,8 +80,7 @@ $(BUILD)/detail_route.md5: $(BUILD)/5_1_global_route.odb
 $(BUILD)/route_eco.md5: $(BUILD)/5_2_detail_route.odb
 $(BUILD)/clock_trim.md5: $(BUILD)/5_3_route_eco.odb
 $(BUILD)/timing_eco.md5: $(BUILD)/5_4_clock_trim.odb
-$(BUILD)/route_check.md5: $(BUILD)/5_5_timing_eco.odb
-$(BUILD)/finish.md5: $(BUILD)/5_6_route_check.odb
+$(BUILD)/finish.md5: $(BUILD)/5_5_timing_eco.odb
 
 # Synthesis
 $(BUILD)/1_synth.odb: $(BUILD)/synth.md5
@@ -149,9 +148,6 @@ $(BUILD)/5_4_clock_trim.odb: $(BUILD)/clock_trim.md5
 
 $(BUILD)/5_5_timing_eco.odb: $(BUILD)/timing_eco.md5
 	$(call STAGE,timing_eco)
-
-$(BUILD)/5_6_route_check.odb: $(BUILD)/route_check.md5
-	$(call STAGE,route_check)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.md5
 	$(call STAGE,finish)

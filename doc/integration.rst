@@ -16,22 +16,63 @@ Placement
 
 The block is a rectangle of 265.734 by 189.810 um, which is 4,921 sites by
 703 rows of the kit's ``asap7sc7p5t`` site (the outline fixed at RTL
-freeze). Its pins sit on the edges as the interface document gives them:
-west and east on M4 and M6, north and south on M5 and M7. The exact order is
-in the pin table.
+freeze). Its pins sit on the edges as the interface document gives them. The
+exact order is in the pin table.
 
-The block must be placed in R0. A copy in R0 has every signal pin on a
+Release 1.0 must be placed in R0. Its west and east pins are on M4 and M6,
+its north and south pins on M5 and M7. A copy in R0 has every signal pin on a
 routing track of the platform's grid when its lower-left corner is at a
-multiple of 1.728 um in x and 8.640 um in y. No placement puts the pins of a
-mirrored copy on track. The platform offsets the M4 and M6 tracks by 12 and
-16 nm on pitches of 48 and 64 nm, and mirroring about x moves the two sets of
-pins by different amounts, so with the M4 pins on track the M6 pins lie 8 nm
-off theirs, and the other way round. The same holds for M5 and M7 under a
-mirror about y, and for both pairs in R180. ``scripts/handoff_mirror.tcl``
-checks this from the abstract and the platform's ``make_tracks.tcl``
-(``mirror.txt`` in the hand-off folder). A tile that needs a mirrored copy
-needs a block with its pins on one layer per edge pair, which this release
-does not have.
+multiple of 1.728 um in x and 8.640 um in y. No placement puts every pin of
+a mirrored copy on track. The platform offsets the M4 and M6 tracks by 12 and
+16 nm on pitches of 48 and 64 nm, so a mirror about x that keeps the M4 pins
+on track leaves the M6 pins 8 nm off theirs. M5 and M7 behave the same under
+a mirror about y.
+
+Release 1.1 has every west and east signal pin on M4 and every north and
+south signal pin on M5, on the block's own tracks and two tracks (96 nm)
+apart. A copy may be placed in R0, MX, MY or R180. The table gives, for each
+orientation, the positions of the copy's lower-left corner at which every
+signal pin lands on a track, measured from the tile's origin, where the
+platform's tracks start. The figures are those of the mirror report
+(``mirror.txt``), which ``make handoff`` writes with
+``scripts/handoff_mirror.tcl`` from the abstract and the platform's
+``make_tracks.tcl``. The target fails if any of the four orientations has no
+such position, and the report then names the pins left off track.
+
+.. list-table:: Placement grid of the lower-left corner, release 1.1 (mirror report on an abstract of the pins stage)
+   :header-rows: 1
+
+   * - Orientation
+     - x0, um
+     - y0, um
+   * - R0
+     - 0.432 k
+     - 2.160 n
+   * - MX
+     - 0.432 k
+     - 1.350 + 2.160 n
+   * - MY
+     - 0.162 + 0.432 k
+     - 2.160 n
+   * - R180
+     - 0.162 + 0.432 k
+     - 1.350 + 2.160 n
+
+Here k and n are any integers. The grid keeps the corner on the kit's site
+(0.054 by 0.270 um), so the tile's rows stay whole around the block, and it
+assumes that the tile's rows start a whole number of sites from its origin,
+as the block's own do. Each period is the least common multiple of the site
+and the 48 nm pitch of M4 or M5. The mirrored offsets follow from the
+outline. For example, the height is 18 nm over a multiple of 48 nm, so a
+copy mirrored about x needs y0 to be 6 nm over a multiple of 48 nm, and
+1.350 um (five rows) is the first row boundary where that holds. The
+block's rows need not line up with the tile's beyond the site, because its
+core stands 2.16 um inside the outline and its rails end there. A coarser
+grid comes in only if the tile's M9 straps are to run on over the block's
+supply pins, which then fixes x0 modulo 10.8 um (see Power).
+
+The release 1.1 figures come from the pins stage of the new floorplan and
+are to be confirmed on the final database's abstract (``make handoff``).
 
 Nothing of the tile may be routed over the block on M1 to M7. M8 is blocked
 only under the block's own horizontal supply straps, and M9 holds the supply
@@ -174,9 +215,10 @@ are listed from the lower or left end.
 Power
 -----
 
-The block's supply pins are its vertical M9 straps, VDD and VSS in turn.
-Inside, M1 and M2 rails, M5 and M6 straps, M7 straps and horizontal M8
-straps carry the supply down, and the macros have M5 straps of their own.
+The block's supply pins are its vertical M9 straps, VSS and VDD in turn from
+the west edge of a copy in R0. Inside, M1 and M2 rails, M5 and M6 straps,
+M7 straps and horizontal M8 straps carry the supply down, and the macros
+have M5 straps of their own.
 
 .. list-table:: Supply straps (flow/pdn.tcl)
    :header-rows: 1
@@ -200,13 +242,76 @@ straps carry the supply down, and the macros have M5 straps of their own.
      - 0.12
      - 5.4
 
+On M8 and M9 the first strap of the core grid is a VSS strap, centred at
+the offset that the grid script gives from the core's lower-left corner
+(4.212 um on M9 and 3.9 um on M8), and the core sits 2.16 um inside the
+outline. On M9 each VDD strap lies 5.4 um east of a VSS strap, half the
+pitch, so the two nets alternate every 5.4 um. On M8 each VDD strap lies
+3.2 um north of a VSS strap. There are 24 straps of each net on M9 and 17 on
+M8, each 1.6 um wide. The table gives, for a copy in each orientation, the
+centre of the first strap of each net from the copy's lower-left corner.
+Every further strap of the net lies 10.8 um on.
+
+.. list-table:: First M8 and M9 strap centres from the lower-left corner, um (power-grid stage of the new floorplan)
+   :header-rows: 1
+
+   * - Orientation
+     - M9 VSS, x
+     - M9 VDD, x
+     - M8 VSS, y
+     - M8 VDD, y
+   * - R0
+     - 6.372
+     - 11.772
+     - 6.060
+     - 9.260
+   * - MX
+     - 6.372
+     - 11.772
+     - 10.950
+     - 7.750
+   * - MY
+     - 10.962
+     - 5.562
+     - 6.060
+     - 9.260
+   * - R180
+     - 10.962
+     - 5.562
+     - 10.950
+     - 7.750
+
+The M9 pins run from 2.151 to 187.659 um in y, which is the same span in
+every orientation. The M8 straps are obstructions in the abstract, not pins.
+In R0 and MX they run from 5.460 to 256.432 um in x (VSS) and from 8.576 to
+258.660 um (VDD), in MY and R180 from 9.302 to 260.274 um (VSS) and from
+7.074 to 257.158 um (VDD). The tile's own M8 must stay clear of them.
+
+One M9 pattern of the tile can meet the supply pins of copies in every
+orientation. With the lower-left corner on the placement grid above, every
+VDD pin centre of a copy in any orientation lies 0.108 um past a multiple of
+0.432 um from the tile's origin, and every VSS pin 5.4 um from a VDD pin. A
+tile pattern of 1.6 um straps that alternates VDD and VSS every 5.4 um, with
+its VDD centres at 0.108 um past a multiple of 0.432 um, therefore meets
+each copy whose x0 is chosen on that grid to the same 10.8 um phase. For
+example, with tile VDD straps at 0.108 + 10.8 m um, an R0 copy goes at x0 =
+10.8 j - 11.664 um and an MY copy at x0 = 10.8 j - 5.454 um. For this the
+grid script puts the M9 strap centres at 0.108 um past a multiple of 0.216
+um. In release 1.0 VDD lay 3.2 um east of VSS, so a mirror about y swapped
+the nets' order and no one tile pattern met copies of both kinds.
+
+These strap figures were read from the power-grid stage database of the new
+floorplan (``2_4_pdn.odb``) and, for M9, from the mirror report on its
+abstract. They are to be confirmed on the final database's abstract (``make
+handoff``).
+
 The tile's grid must reach every M9 strap. Static drop inside the block was
 found with the block fed at all its M9 straps and the macros at 2 mW per
 256x64, 4 mW per 256x128 and 1.5 mW per tag table macro. The tile's own drop
 adds to it, and the two together must stay within the chip's budget, of
 which the block was given 3%.
 
-.. list-table:: Static drop inside the block (closure pass sign-off)
+.. list-table:: Static drop inside the block (release 1.0, closure pass sign-off)
    :header-rows: 1
 
    * - Rail
@@ -330,5 +435,9 @@ What was not checked
 - The DRC deck ran on a sample of windows of the die, not the whole layout.
 - The views cover the functional mode only. Scan shift is timed by the
   shift-mode SDC on the flat netlist, not by a view.
-- The pin-grid check covers signal pins. The M9 supply straps are not held to
-  tracks, and their match with the tile's grid is for the tile to check.
+- The pin-grid check covers signal pins. The M9 supply pins are not held to
+  tracks. The mirror report gives where they fall in each orientation, but
+  their match with the tile's grid is for the tile to check.
+- The release 1.1 placement grid and strap positions were taken from the
+  pins and power-grid stages of the new floorplan, not from a final
+  database. Release 1.1 has no static drop figures yet.

@@ -371,8 +371,9 @@ the skew limit when its late arrivals span at most 80 - ``s`` ps. At the
 largest spread of 56 ps the late arrivals of both domains must therefore lie
 in one band of 24 ps, 326 to 350 ps. The tree stage aims at 326 to 346 ps on
 estimated wires, and the clock trim on the routed database moves each leaf
-driver and each root into the band on extracted parasitics, 2 ps inside
-either end. This leaves no room for the planned 20 ps lead of the SRAM pins,
+driver and each root into the band on extracted parasitics, 5 ps inside
+either end where the spread allows it (at a spread of 56 ps that leaves a band
+of 14 ps). This leaves no room for the planned 20 ps lead of the SRAM pins,
 so every endpoint aims at the same band, and the SRAM hold is bought with
 buffers.
 
@@ -393,14 +394,14 @@ Floorplan
 
                           north: hm_
   +------------------------------------------------------------------+
-  | RS0 RS1  |  port rows                                            |
-  | (range   |  B0 B0 | B0 B0 | B0 B0 | B0 B0   staging bank 0       |
-  |  store)  |  bank 0 read registers                                |
+  | RS0 RS1  |  port rows                                       |    |
+  | (range   |  B0 B0 | B0 B0 | B0 B0 | B0 B0   staging bank 0  |    |
+  |  store)  |  bank 0 read registers                           | e  |
  W| fetch    |  walker  seg_alloc  TAG TAG   ingest  drain  be_ regs |E
-  | intake   |  cmd table                                            |
-  | cpl_merge|  bank 1 read registers                                |
-  | csr      |  B1 B1 | B1 B1 | B1 B1 | B1 B1   staging bank 1       |
-  |          |  port rows, clock entry                               |
+  | intake   |  cmd table                                       | s  |
+  | cpl_merge|  bank 1 read registers                           | c  |
+  | csr      |  B1 B1 | B1 B1 | B1 B1 | B1 B1   staging bank 1  |    |
+  |          |  port rows, clock entry                          |    |
   +------------------------------------------------------------------+
                   south: csr_, scan_, clocks, resets
 
@@ -412,9 +413,86 @@ one edge; pairs are mirrored (R0 and MY) to face a shared pin channel. The
 band to slice i of both banks. The range store sits in the north-west under
 the ``hm_`` pins, the tag table in the middle beside the walker and allocators,
 and intake, command table and merger in the west near ``sq_`` and ``cq_``.
+Both banks end 11.88 um short of the core's east edge, which leaves the escape
+channel (``esc`` above) derived under Pins.
 
-West and east pins are on M4 and M6, north and south pins on M5 and M7. Signals
-use M1 to M7, and M8 and M9 carry power only.
+Signals use M1 to M7, and M8 and M9 carry power only.
+
+Pins
+~~~~
+
+The block is one design in four tiles, and the tile floorplan mirrors it.
+Every signal pin of an edge pair is on one layer, M4 on the west and east
+edges and M5 on the north and south edges, so that a copy in R0, MX, MY or
+R180 has every pin on a track of the platform's grid (Jocote-NCE integration
+notes, Placement). With two layers per pair this cannot be had. The platform
+offsets M4 by 12 nm on a 48 nm pitch and M6 by 16 nm on 64 nm, and a mirror
+about x that keeps the M4 pins on track puts the M6 pins 8 nm off, for any die
+size and origin (and likewise M5 and M7 under a mirror about y). One layer
+per pair needs only that the die's width and height are multiples of 6 nm,
+which 265.734 by 189.810 um are.
+
+Pins stand two tracks apart (96 nm) and 2.16 um clear of the corners. The
+table gives the pins of each edge against the slots that its layer offers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layer
+     - Length (um)
+     - Slots
+   * - West
+     - ``sq_``, ``cq_``
+     - 644
+     - M4
+     - 185.5
+     - 1,932
+   * - North
+     - ``hm_``
+     - 601
+     - M5
+     - 117.4 (the west 45%)
+     - 1,223
+   * - East
+     - ``be_req_``, ``be_rd_``, ``be_wr_``, ``be_cpl_``
+     - 1,185
+     - M4
+     - 185.5
+     - 1,932
+   * - South
+     - ``csr_``, ``scan_``, clocks, resets
+     - 143
+     - M5
+     - 261.4
+     - 2,723
+
+The east edge is the hard one. The middle band between the two banks is
+79.9 um tall and takes 832 pins, so at least 353 sit beside the banks' east
+ends. Their port registers sit in the middle band and beside it, so each of
+those wires turns from M4 onto a vertical layer between the banks and the
+edge, and runs to the band. The vertical layers that take them are M3 (27.8
+tracks per um), M5 (20.8) and M7 (15.6). M3 also serves the cells of the
+channel's rows, and the power straps take about 6% of M5 and 9% of M7, so we
+count on M5 and M7 alone, about 31 tracks per um after the global router's
+10% reserve, and let these wires take half of them, since the channel's port
+logic and its clock wires need the rest. Left to itself, the pin placer put
+all 355 pins beside the south bank. The pin constraints therefore give the
+write stream (``be_wr_``, 522 pins) the north half of the edge, the read
+stream (``be_rd_``, 533) the south half, and requests and completions (130)
+a 14 um span at the centre, so that about 177 wires turn beside each bank.
+At 15.5 tracks per um they need 11.4 um, so the banks end 11.88 um (220
+sites) short of the core's east edge, which with the 2.16 um pin margin
+gives 14.0 um of channel. M3, and M6 over the macros, which block only M1
+to M4, are a reserve. In release 1.0 the banks ended 5.4 um short, and its
+pins beside the banks had M6 as well as M4 (Floorplan and pin study, under
+runs/, compares the two at global route).
+
+The two clock ports are placed by hand on M5 tracks 0.48 um either side of
+the middle of the south edge. Given a 2 um window for the two of them, the
+pin placer stopped with PPL-0107, though the window holds 20 slots.
 
 Power
 ~~~~~

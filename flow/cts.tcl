@@ -148,15 +148,23 @@ check_placement -verbose
 # markers where it met the vias down to the buffers' pins, which the router
 # did not clear in 19 passes, and the deck takes no even multiple of the
 # minimum width on M4 to M7 (M6.W.3, M7.W.3).
+# The spacing is never below what the LEF's spacing table asks beside a
+# wire of the rule's own width: on M6 and M7 that is 72 nm beside a 3x wire,
+# above the doubled 64 nm. The router keeps a neighbour at the larger of the
+# two nets' rule spacings, so with 64 it placed a gated clock net 64 nm from
+# a wide trunk wire, which the deck rejects.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M5 M6 M7} {
   set tech_layer [$tech findLayer $layer]
-  set scale [expr {$layer eq "M5" ? 1.0 : 3.0}]
-  lappend widths $layer [expr {$scale * [$tech_layer getWidth] / $dbu}]
-  lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
+  set scale [expr {$layer eq "M5" ? 1 : 3}]
+  set width [expr {$scale * [$tech_layer getWidth]}]
+  set spacing [expr {max(2 * [$tech_layer getSpacing], [$tech_layer getSpacing $width 0])}]
+  lappend widths $layer [expr {double($width) / $dbu}]
+  lappend spacings $layer [expr {double($spacing) / $dbu}]
 }
+puts "clock rule: widths $widths, spacings $spacings"
 create_ndr -name clock_double -width $widths -spacing $spacings
 set rule [$block findNonDefaultRule clock_double]
 foreach net $::clock_tree_nets {

@@ -77,6 +77,14 @@ proc macro_size {inst} {
 set channel 8.64
 set band 10.8
 set edge 5.4
+
+# East escape channel
+# Every east pin is on M4, two tracks apart, and the 1,185 backend pins
+# need 114 um of edge. The middle band gives about 80 um, so the rest sit
+# beside the banks' east ends and their wires turn there onto M5 and M7
+# to reach the middle band. The banks stand this far from the core's east
+# edge (Jocote-NCE specification, Floorplan).
+set east_channel 11.88
 set core_x [expr {$margin}]
 set core_y [expr {$margin}]
 set core_top [expr {$core_y + $core_height}]
@@ -94,7 +102,7 @@ if {[llength $staging] != 16} {
 lassign [macro_size [lindex $staging 0]] stage_width stage_height
 set pair_width [expr {2 * $stage_width + $channel}]
 set bank_width [expr {4 * $pair_width + 3 * 2 * $macro_halo}]
-set bank_x [expr {$core_right - $edge - $bank_width}]
+set bank_x [expr {$core_right - $east_channel - $bank_width}]
 set channels {}
 foreach inst $staging {
   if {![regexp {g_bank\\?\[(\d)\\?\]\.g_macro\\?\[(\d)\\?\]} [$inst getName] -> bank slice]} {

@@ -15,7 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
-# The east edge carries about 1,200 be_ pins on M4 and M6, and with the
+# The east edge carries about 1,200 be_ pins, and with the
 # clock tree's double-width wires their escape overflowed a few gcells at
 # a 25% adjustment. M4 to M7 run at under 30% use, so they keep more of
 # their tracks.

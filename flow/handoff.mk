@@ -118,9 +118,15 @@ $(HANDOFF_DIR)/work/compare_%.txt: $(HANDOFF_DIR)/work/flat_%.txt $(HANDOFF_DIR)
   $(ROOT)/scripts/handoff_compare_ports.tcl
 	tclsh $(ROOT)/scripts/handoff_compare_ports.tcl $* $(HANDOFF_DIR)/work/flat_$*.txt $(HANDOFF_DIR)/work/view_$*.txt $@
 
-# Orientations that keep the outline and every pin on the platform's tracks
+# Placement grid of every orientation that the tile may use. The report is
+# written into work/ and copied only when every orientation has one, so
+# that a failed check is not taken as up to date.
+HANDOFF_ORIENTATIONS = R0 MX MY R180
+HANDOFF_TRACKS = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 $(HANDOFF_DIR)/mirror.txt: $(HANDOFF_DIR)/jocote_nce.lef $(ROOT)/scripts/handoff_mirror.tcl
-	tclsh $(ROOT)/scripts/handoff_mirror.tcl $< $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $@
+	@mkdir -p $(@D)/work
+	tclsh $(ROOT)/scripts/handoff_mirror.tcl $< $(HANDOFF_TRACKS) $(@D)/work/mirror.txt $(HANDOFF_ORIENTATIONS)
+	cp $(@D)/work/mirror.txt $@
 
 # Insertion delay by endpoint group on the extracted database. The report
 # judges SS against the window with the 5% derate and gives TT and FF for
@@ -144,13 +150,16 @@ $(HANDOFF_DIR)/insertion_delay_%.txt: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(ROOT)/scr
 # kinder than the view's own.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 HANDOFF_LOGS = $(BUILD)/orfs/logs/asap7/jocote_nce/base
-HANDOFF_TRACKS = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
-test-handoff: $(HANDOFF_DIR)/jocote_nce.lef $(HANDOFF_DIR)/jocote_nce_func.sdc $(HANDOFF_DIR)/work/compare_SS.txt
+test-handoff: $(HANDOFF_DIR)/jocote_nce.lef $(HANDOFF_DIR)/mirror.txt $(HANDOFF_DIR)/jocote_nce_func.sdc \
+  $(HANDOFF_DIR)/work/compare_SS.txt
 	@mkdir -p $(HANDOFF_BAD)
 	tclsh $(ROOT)/tests/cases/bad_handoff_lef.tcl $(HANDOFF_DIR)/jocote_nce.lef $(HANDOFF_BAD)/jocote_nce.lef core_clk
-	if tclsh $(ROOT)/scripts/handoff_mirror.tcl $(HANDOFF_BAD)/jocote_nce.lef $(HANDOFF_TRACKS) $(HANDOFF_BAD)/mirror.txt; then \
+	if tclsh $(ROOT)/scripts/handoff_mirror.tcl $(HANDOFF_BAD)/jocote_nce.lef $(HANDOFF_TRACKS) $(HANDOFF_BAD)/mirror.txt \
+	  $(HANDOFF_ORIENTATIONS); then \
 	  echo "handoff_mirror passed an abstract with a pin off its track"; exit 1; fi
-	grep -q "^R0 *none no x0 puts M5 and M7 on track together (M5 never fits" $(HANDOFF_BAD)/mirror.txt
+	grep -q "^R0 *none no x0 puts every pin on track, best x0 = [0-9]* nm leaves 1 of [0-9]* off: core_clk M5 8 nm;" \
+	  $(HANDOFF_BAD)/mirror.txt
+	grep -q "^RESULT FAIL for the required orientations: $(HANDOFF_ORIENTATIONS)$$" $(HANDOFF_BAD)/mirror.txt
 	tclsh $(ROOT)/tests/cases/bad_handoff_sdc.tcl $(HANDOFF_DIR)/jocote_nce_func.sdc $(HANDOFF_BAD)/jocote_nce_func.sdc
 	cp $(HANDOFF_DIR)/work/resolved_func.sdc $(HANDOFF_BAD)/resolved_func.sdc
 	if $(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc_check.tcl RUN_LOG_NAME_STEM=handoff_sdc_check_bad \

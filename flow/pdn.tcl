@@ -16,6 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9, so they are dense. M7 straps stand 10.8 um apart: at 32.4 um the M6
 # straps between them set most of the drop in the middle of the core. The
 # upper straps are centred in the core.
+# The M9 straps are the supply pins, and the tile mirrors the block. VDD and
+# VSS stand half a pitch (5.4 um) apart, so a mirror about y maps each net
+# onto its own strap positions, and the offset puts every strap centre at
+# 0.108 um past a multiple of 0.216 um, which keeps them on one tile grid in
+# R0 and MY at the placement grid that keeps the signal pins on track
+# (Jocote-NCE integration notes, Power).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,7 +29,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.9
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.212
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,6 +1,8 @@
 # Pin edges and layers by interface, for every place_pins run
 
-set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 
 # Submission and completion, west edge
 set_io_pin_constraint -pin_names {sq_* cq_*} -region left:*
@@ -8,32 +10,39 @@ set_io_pin_constraint -pin_names {sq_* cq_*} -region left:*
 # Host memory, north edge over the range store
 set_io_pin_constraint -pin_names {hm_*} -region top:0-[expr {0.45 * $die_width}]
 
-# Backend streams, east edge, between the two staging banks
-# Pins beside the banks escape only through the strip between the macros
-# and the die edge; in the first routed pass the router could not clear
-# the corner where that strip meets the middle band. The span reaches 4 um
-# along each bank's end, which leaves room for about 1,550 pins on M4 and M6.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# Backend streams, east edge
+# The whole edge is open. Pins in the middle band go straight in, and the
+# rest sit beside the banks' east ends, where the escape channel between
+# the banks and the edge takes their wires to the middle band. Left to
+# itself the pin placer put all 355 of those beside the south bank, twice
+# what the channel is sized for, so the write stream takes the north half
+# and the read stream the south half, with requests and completions at the
+# centre. Each half then turns about 177 wires. The handshakes of the two
+# streams join the centre too: in the north half be_wr_ready reached the
+# drain's slot counters 39 ps late at placement.
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
-set south_top 0
-set north_bottom $die_height
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  set box [$inst getBBox]
-  if {[$box yMin] < [$box yMax] && ([$box yMin] + [$box yMax]) / 2.0 / $dbu < $die_height / 2} {
-    set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
-  }
-}
-set_io_pin_constraint -pin_names {be_*} \
-  -region right:[expr {$south_top - 4}]-[expr {$north_bottom + 4}]
+set centre [expr {$die_height / 2}]
+set control_half 7.5
+set_io_pin_constraint -pin_names {be_req_* be_cpl_* be_wr_valid be_wr_ready be_wr_last be_rd_valid be_rd_ready be_rd_last} \
+  -region right:[expr {$centre - $control_half}]-[expr {$centre + $control_half}]
+set_io_pin_constraint -pin_names {be_wr_data* be_wr_tag*} -region right:[expr {$centre + $control_half}]-$die_height
+set_io_pin_constraint -pin_names {be_rd_data* be_rd_tag* be_rd_status*} -region right:0-[expr {$centre - $control_half}]
 
 # Registers, scan and resets, south edge, with both clocks at its centre
 set_io_pin_constraint -pin_names {csr_* scan_* core_rst_n ctrl_rst_n} -region bottom:*
-set_io_pin_constraint -pin_names {core_clk ctrl_clk} \
-  -region bottom:[expr {$die_width / 2 - 1}]-[expr {$die_width / 2 + 1}]
 
-# West and east pins on M4 and M6, north and south pins on M5 and M7
-set pin_layers {-hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.16 -min_distance 2 -min_distance_in_tracks}
+# Clock ports
+# They stand on M5 tracks ten tracks (0.96 um) apart either side of the
+# edge's centre, placed by hand: with a 2 um window for the two of them the
+# pin placer stopped with PPL-0107, though the window holds 20 slots.
+set track_x0 0.012
+set track_pitch 0.048
+set centre_track [expr {round(($die_width / 2 - $track_x0) / $track_pitch)}]
+foreach name {core_clk ctrl_clk} offset {-10 10} {
+  set x [expr {$track_x0 + ($centre_track + $offset) * $track_pitch}]
+  place_pin -pin_name $name -layer M5 -location [list $x 0.042] -pin_size {0.024 0.084} -force_to_die_boundary
+}
+
+# One layer per edge pair, so that a mirrored copy keeps every pin on its
+# track: M4 on the west and east edges, M5 on the north and south edges
+set pin_layers {-hor_layers M4 -ver_layers M5 -corner_avoidance 2.16 -min_distance 2 -min_distance_in_tracks}

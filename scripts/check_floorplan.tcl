@@ -100,13 +100,13 @@ foreach inst $macros {
 }
 pass_unless_failed $before "halos clear of rows, pin channels under soft blockages"
 
-# Pins: edge and layers by interface
+# Pins: edge and layer by interface, one layer per edge pair
 proc expected_edge {name} {
   switch -glob -- $name {
-    sq_* - cq_* { return {west {M4 M6}} }
-    hm_* { return {north {M5 M7}} }
-    be_* { return {east {M4 M6}} }
-    csr_* - scan_* - core_rst_n - ctrl_rst_n - core_clk - ctrl_clk { return {south {M5 M7}} }
+    sq_* - cq_* { return {west M4} }
+    hm_* { return {north M5} }
+    be_* { return {east M4} }
+    csr_* - scan_* - core_rst_n - ctrl_rst_n - core_clk - ctrl_clk { return {south M5} }
   }
   return {}
 }

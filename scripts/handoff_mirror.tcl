@@ -1,8 +1,14 @@
-# Orientations that keep every pin on track: ABSTRACT.lef MAKE_TRACKS.tcl REPORT [REQUIRED]
+# Orientations that keep every pin on track: ABSTRACT.lef MAKE_TRACKS.tcl REPORT ORIENTATION...
 
-lassign $argv lef_file tracks_file report_file required
-if {$required eq ""} {
-  set required R0
+lassign $argv lef_file tracks_file report_file
+set required [lrange $argv 3 end]
+if {![llength $required]} {
+  error "no required orientations given"
+}
+foreach orientation $required {
+  if {$orientation ni {R0 MX MY R180}} {
+    error "unknown orientation $orientation"
+  }
 }
 
 # The platform's site: asap7sc7p5t, 0.054 by 0.270 um. In nm throughout.
@@ -38,6 +44,7 @@ if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
 set width [nm $width]
 set height [nm $height]
 set pins {}
+set supply_shapes {}
 set supplies 0
 set name ""
 set supply 0
@@ -59,8 +66,12 @@ foreach line [split $text \n] {
     set supply 1
   }
   regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
-  if {!$supply && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
-    lappend pins [list $name $layer [nm $x1] [nm $y1] [nm $x2] [nm $y2]]
+  if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    if {$supply} {
+      lappend supply_shapes [list $name $layer [nm $x1] [nm $y1] [nm $x2] [nm $y2]]
+    } else {
+      lappend pins [list $name $layer [nm $x1] [nm $y1] [nm $x2] [nm $y2]]
+    }
   }
 }
 if {![llength $pins]} {
@@ -91,14 +102,47 @@ proc lcm {a b} {
   return [expr {$a / [gcd $a $b] * $b}]
 }
 
+# Distance in nm from a point to the nearest track of a layer
+proc track_distance {layer axis position} {
+  global tracks
+  set distance ""
+  foreach grid [dict get $tracks $layer/$axis] {
+    lassign $grid offset pitch
+    set residue [expr {($position - $offset) % $pitch}]
+    set residue [expr {min($residue, $pitch - $residue)}]
+    if {$distance eq "" || $residue < $distance} {
+      set distance $residue
+    }
+  }
+  return $distance
+}
+
+# Centre of a shape along one axis, in a copy placed with its lower-left
+# corner at the origin
+proc placed_centre {orientation axis x1 y1 x2 y2} {
+  global width height
+  if {$axis eq "x"} {
+    set centre [expr {($x1 + $x2) / 2}]
+    if {$orientation in {MY R180}} {
+      set centre [expr {$width - $centre}]
+    }
+  } else {
+    set centre [expr {($y1 + $y2) / 2}]
+    if {$orientation in {MX R180}} {
+      set centre [expr {$height - $centre}]
+    }
+  }
+  return $centre
+}
+
 # For one orientation and axis: the residues of the placement origin, modulo
 # the least common multiple of the pitches and the site, at which every pin
-# of that axis lands on a track.
+# of that axis lands on a track. Where there is none, the origin that leaves
+# the fewest pins off track (of those, the one whose worst pin is nearest
+# its track) and the pins it leaves off.
 proc origins {orientation axis} {
-  global pins tracks width height site_x site_y
+  global pins tracks site_x site_y
   set site [expr {$axis eq "x" ? $site_x : $site_y}]
-  set size [expr {$axis eq "x" ? $width : $height}]
-  set flip [expr {($axis eq "x" && $orientation in {MY R180}) || ($axis eq "y" && $orientation in {MX R180})}]
   set period $site
   set needs {}
   foreach pin $pins {
@@ -106,10 +150,6 @@ proc origins {orientation axis} {
       continue
     }
     lassign $pin name layer x1 y1 x2 y2
-    set centre [expr {$axis eq "x" ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
-    if {$flip} {
-      set centre [expr {$size - $centre}]
-    }
     if {![dict exists $tracks $layer/$axis]} {
       error "no tracks for $layer"
     }
@@ -117,45 +157,71 @@ proc origins {orientation axis} {
       lassign $grid offset pitch
       set period [lcm $period $pitch]
     }
-    dict lappend needs $layer $centre
+    lappend needs [list $name $layer [placed_centre $orientation $axis $x1 $y1 $x2 $y2]]
   }
   set found {}
+  set best_origin ""
+  set best_off {}
+  set best_worst 0
   for {set origin 0} {$origin < $period} {incr origin $site} {
-    set fits 1
-    dict for {layer centres} $needs {
-      foreach centre $centres {
-        set on 0
-        foreach grid [dict get $tracks $layer/$axis] {
-          lassign $grid offset pitch
-          if {($origin + $centre - $offset) % $pitch == 0} {
-            set on 1
-            break
-          }
-        }
-        if {!$on} {
-          set fits 0
-          break
-        }
-      }
-      if {!$fits} {
-        break
+    set off {}
+    foreach need $needs {
+      lassign $need name layer centre
+      set distance [track_distance $layer $axis [expr {$origin + $centre}]]
+      if {$distance} {
+        lappend off [list $name $layer $distance]
       }
     }
-    if {$fits} {
+    if {![llength $off]} {
       lappend found $origin
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[lmap item $off {lindex $item 2}]]
+    if {$best_origin eq "" || [llength $off] < [llength $best_off] ||
+        ([llength $off] == [llength $best_off] && $worst < $best_worst)} {
+      set best_origin $origin
+      set best_off $off
+      set best_worst $worst
     }
   }
-  return [list $period $found [dict keys $needs]]
+  return [list $period $found [llength $needs] $best_origin $best_off]
 }
 
-# Which layers can be put on track together, for the report
-proc layer_fits {orientation axis layer} {
-  global pins
-  set kept $pins
-  set pins [lsearch -all -inline -index 1 $pins $layer]
-  lassign [origins $orientation $axis] period found
-  set pins $kept
-  return [llength $found]
+# Supply pins of one orientation, by net and layer: the first centre from
+# the placed corner, the pitch and the count, along the axis the straps
+# repeat in
+proc supply_pattern {orientation} {
+  global supply_shapes
+  set centres {}
+  foreach shape $supply_shapes {
+    lassign $shape name layer x1 y1 x2 y2
+    set axis [expr {$x2 - $x1 < $y2 - $y1 ? "x" : "y"}]
+    dict lappend centres "$name $layer $axis" [placed_centre $orientation $axis $x1 $y1 $x2 $y2]
+  }
+  set notes {}
+  foreach key [lsort [dict keys $centres]] {
+    lassign $key name layer axis
+    set list [lsort -integer -unique [dict get $centres $key]]
+    set first [lindex $list 0]
+    set pitch 0
+    if {[llength $list] > 1} {
+      set pitch [expr {[lindex $list 1] - $first}]
+    }
+    set uniform 1
+    for {set index 1} {$index < [llength $list]} {incr index} {
+      if {[lindex $list $index] - [lindex $list $index-1] != $pitch} {
+        set uniform 0
+      }
+    }
+    if {$uniform} {
+      lappend notes [format "%s %s %s %.3f + k * %.3f um (%d)" $name $layer $axis \
+        [expr {$first / 1000.0}] [expr {$pitch / 1000.0}] [llength $list]]
+    } else {
+      lappend notes [format "%s %s %s %.3f to %.3f um, pitch not uniform (%d)" $name $layer $axis \
+        [expr {$first / 1000.0}] [expr {[lindex $list end] / 1000.0}] [llength $list]]
+    }
+  }
+  return [join $notes {; }]
 }
 
 set lines {}
@@ -164,27 +230,40 @@ lappend lines [format "Outline %.3f x %.3f um, site %.3f x %.3f um: %s" \
   [expr {$width / 1000.0}] [expr {$height / 1000.0}] [expr {$site_x / 1000.0}] [expr {$site_y / 1000.0}] \
   [expr {$width % $site_x == 0 && $height % $site_y == 0 ? "a whole number of sites in every orientation" : "not a whole number of sites"}]]
 lappend lines "[llength $pins] signal pin shapes; $supplies supply pins are straps and are not held to tracks"
+lappend lines "Lower-left corner (x0, y0) at which every signal pin is on a track, on the site grid:"
 lappend lines ""
 set failures 0
 foreach orientation {R0 MX MY R180} {
   set verdict ok
   set notes {}
   foreach axis {x y} {
-    lassign [origins $orientation $axis] period found layers
+    lassign [origins $orientation $axis] period found count best_origin best_off
     if {[llength $found]} {
       lappend notes [format "%s0 = %s nm + k * %d nm" $axis [join $found ,] $period]
     } else {
       set verdict none
-      set alone {}
-      foreach layer $layers {
-        lappend alone "$layer [expr {[layer_fits $orientation $axis $layer] ? "fits alone" : "never fits"}]"
+      set named [lmap item [lrange $best_off 0 4] {
+        lassign $item name layer distance
+        format "%s %s %d nm" $name $layer $distance
+      }]
+      if {[llength $best_off] > 5} {
+        lappend named "[expr {[llength $best_off] - 5}] more"
       }
-      lappend notes "no ${axis}0 puts [join $layers { and }] on track together ([join $alone {, }])"
+      lappend notes [format "no %s0 puts every pin on track, best %s0 = %d nm leaves %d of %d off: %s" \
+        $axis $axis $best_origin [llength $best_off] $count [join $named {, }]]
     }
   }
   lappend lines [format "%-5s %-4s %s" $orientation $verdict [join $notes {; }]]
   if {$orientation in $required && $verdict ne "ok"} {
     incr failures
+  }
+}
+if {[llength $supply_shapes]} {
+  lappend lines ""
+  lappend lines "Supply pin centres from the lower-left corner, net, layer and axis:"
+  lappend lines ""
+  foreach orientation {R0 MX MY R180} {
+    lappend lines [format "%-5s %s" $orientation [supply_pattern $orientation]]
   }
 }
 lappend lines ""
