@@ -122,8 +122,10 @@ $(BUILD)/reports/place_timing.txt: $(BUILD)/place_report.md5
 	$(call STAGE,place_report)
 
 # Clock trees, routing and the final database
-.PHONY: cts route clock-trim timing-eco final
+.PHONY: cts global-route detail-route route clock-trim timing-eco final
 cts: $(BUILD)/4_1_cts.odb
+global-route: $(BUILD)/5_1_global_route.odb
+detail-route: $(BUILD)/5_2_detail_route.odb
 route: $(BUILD)/5_3_route_eco.odb
 clock-trim: $(BUILD)/5_4_clock_trim.odb
 timing-eco: $(BUILD)/5_5_timing_eco.odb

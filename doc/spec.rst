@@ -480,9 +480,11 @@ count on M5 and M7 alone, about 31 tracks per um after the global router's
 10% reserve, and let these wires take half of them, since the channel's port
 logic and its clock wires need the rest. Left to itself, the pin placer put
 all 355 pins beside the south bank. The pin constraints therefore give the
-write stream (``be_wr_``, 522 pins) the north half of the edge, the read
-stream (``be_rd_``, 533) the south half, and requests and completions (130)
-a 14 um span at the centre, so that about 177 wires turn beside each bank.
+write data and tag (519 pins) the north half of the edge, the read data, tag
+and status (530) the south half, and requests, completions and the two
+streams' handshakes (136) a 15 um span at the centre, so that about 177
+wires turn beside each bank. With the handshakes in the north half,
+``be_wr_ready`` reached the drain's slot counters 39 ps late at placement.
 At 15.5 tracks per um they need 11.4 um, so the banks end 11.88 um (220
 sites) short of the core's east edge, which with the 2.16 um pin margin
 gives 14.0 um of channel. M3, and M6 over the macros, which block only M1

@@ -225,3 +225,30 @@ each run that decided something is in the file named in the last column.
      - SIGNOFF PASS
      - 26,040
      - closure/record.rst
+   * - Release 1.1 study, M4-only east pins, banks as in 1.0
+     - global route (congestion)
+     - 
+     - 
+     - 
+     - 0 (75 M5 gcells over 75% beside the south bank)
+     - not run
+     - 
+     - floorplan_pins/record.rst
+   * - Release 1.1 study, banks 11.88 um from the east edge, pins left to the placer
+     - global route (congestion)
+     - 
+     - 
+     - 
+     - 0 (355 pins beside the south bank, none north)
+     - not run
+     - 
+     - floorplan_pins/record.rst
+   * - Release 1.1 floorplan, east edge split
+     - global route (congestion)
+     - +14.3
+     - 0
+     - 
+     - 0 (181 / 192 pins beside the north / south bank)
+     - not run
+     - 24,807
+     - floorplan_pins/record.rst
