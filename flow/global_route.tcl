@@ -48,9 +48,13 @@ repair_timing -setup -verbose
 # repair is short; the margin covers the step to extracted parasitics. The
 # incremental route starts first, or it misses the new buffers' nets and
 # crashes in detailed_placement.
+# The repair stops after 300 iterations. On the first build of the mirrored
+# floorplan it reached its best by iteration 260 (-1.7 ps against the 8 ps
+# margin, 2,894 endpoints at the start) and then went on adding a buffer an
+# iteration, with no gain, at one scan input of the fetch.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 8 -max_iterations 300 -verbose
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $reports/global_route_congestion_timing.rpt
