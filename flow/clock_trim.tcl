@@ -20,11 +20,11 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# Window at the slow corner, in ps, with 2 ps kept inside each end. A delay
+# Window at the slow corner, in ps, with 5 ps kept inside each end. A delay
 # cell adds about 0.85 of its late delay to the early arrival, since the
 # early side sees the lower derate and the lower pin capacitance.
-set window_low 272.0
-set window_high 348.0
+set window_low 275.0
+set window_high 345.0
 set early_share 0.85
 
 # Delay cells by late delay at the slow corner, in front of one leaf input.
@@ -365,13 +365,15 @@ foreach round {1 2} {
   set changed [lsort -unique $changed]
   rip_up $changed
   global_route -end_incremental
-  set markers [route_changed clock_trim_round$round $reports/clock_trim_drc_round$round.rpt]
-  puts $trim_report "round $round: [llength $changed] nets routed again, $markers router markers"
+  lassign [route_changed $changed clock_trim_round$round $reports/clock_trim_drc_round$round.rpt] rerouted rewritten
+  puts $trim_report "round $round: [llength $changed] nets routed again, no router markers"
+  puts $trim_report "round $round: beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
   extract_to $build/clock_trim/round$round.spef
   set leaves [measure "round $round"]
 
-  # Another round while a leaf is within the 2 ps kept at either end: the
-  # later stages re-extract, and the first trim here ended 0.1 ps inside.
+  # Another round while a leaf is within the 5 ps kept at either end: the
+  # later stages re-extract, and the first trim of release 1.0 ended 0.1 ps
+  # inside its 2 ps.
   set outside 0
   foreach leaf $leaves {
     if {[lindex $leaf 2] < $window_low || [lindex $leaf 3] > $window_high} {

@@ -169,45 +169,205 @@ proc rip_up {names} {
   }
 }
 
-# Detailed route of the nets without wires. On a routed block the router
-# can stop in pin access with DRT-1231 on a pin of a net that was not
-# touched; that net's wire goes too and the router runs again.
-proc route_changed {stem drc_report} {
-  set block [ord::get_db_block]
-  set attempt 0
-  while {1} {
-    incr attempt
-    set log $::build/${stem}_attempt$attempt.log
-    set command [list detailed_route -droute_end_iter 10 -output_drc $drc_report -verbose 1]
-    if {![catch {tee -file $log $command} message]} {
-      break
+# Wires of every signal net as encoded opcodes and values, by net name
+proc wire_codes {block} {
+  set codes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set code {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set count [$wire length]
+      for {set i 0} {$i < $count} {incr i} {
+        lappend code [$wire getOpcode $i] [$wire getData $i]
+      }
     }
-    set log_file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
-    close $log_file
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 8} {
-      error "ECO: detailed route stopped with $message on attempt $attempt"
-    }
-    set more {}
-    foreach {match pin} $pins {
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      set inst [$block findInst $inst_name]
-      set net [[$inst findITerm $term_name] getNet]
-      lappend more [$net getName]
-    }
-    puts "ECO: attempt $attempt stopped in pin access, ripping up $more"
-    rip_up $more
+    dict set codes [$net getName] $code
   }
+  return $codes
+}
+
+# A wire code without rule entries and the flags of its points
+proc wire_points {code} {
+  set points {}
+  foreach {op data} $code {
+    set base [expr {$op & 0x1f}]
+    if {$base == 3} continue
+    if {$base == 4 || $base == 5} {
+      set op $base
+    }
+    lappend points $op $data
+  }
+  return $points
+}
+
+# Detailed route of the listed nets, whose wires were destroyed. Returns the
+# number of other nets routed again, which should be zero or close to it,
+# and the number of other nets only written again with their rule on more
+# paths. The router does the latter to clock nets that it does not route,
+# so far on M1 and M2 only, where the clock rule keeps the default width.
+#
+# The router's first three iterations route only nets without wires, but
+# the later ones repair a marker by routing again every net in it that has
+# route guides. The guides of every other net are therefore held back during
+# the route and put back after it.
+#
+# On a routed block the router can stop in pin access with DRT-1231 on a pin
+# of a net that was not touched; that net joins the list, its wire goes, and
+# the router runs again.
+proc route_changed {nets stem drc_report} {
+  set block [ord::get_db_block]
+  set listed [dict create]
+  foreach name $nets {
+    dict set listed $name 1
+  }
+  set before [wire_codes $block]
+
+  # Guides held back
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[dict exists $listed [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set held [$net getName] $guides
+      $net clearGuides
+    }
+  }
+
+  # A marker that the router cannot clear without moving a net outside the
+  # list sends those nets to a second pass, whole: on a trial ECO a new
+  # buffer's net ended in a short with a wire that ran over the buffer's pin.
+  set attempt 0
+  set pass 0
+  set added {}
+  while {1} {
+    incr pass
+    while {1} {
+      incr attempt
+      set log $::build/${stem}_attempt$attempt.log
+      set command [list detailed_route -droute_end_iter 10 -output_drc $drc_report -verbose 1]
+      if {![catch {tee -file $log $command} message]} {
+        break
+      }
+      set log_file [open $log]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
+      close $log_file
+      if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 8} {
+        error "ECO: detailed route stopped with $message on attempt $attempt"
+      }
+      set more {}
+      foreach {match pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+        set inst [$block findInst $inst_name]
+        lappend more [[[$inst findITerm $term_name] getNet] getName]
+      }
+      puts "ECO: attempt $attempt stopped in pin access, ripping up $more"
+      eco_add_nets $more
+    }
+
+    set more {}
+    if {[file exists $drc_report]} {
+      set drc_file [open $drc_report]
+      foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
+        if {![dict exists $listed $name] && $name ni $more} {
+          lappend more $name
+        }
+      }
+      close $drc_file
+    }
+    if {$pass > 1 || [llength $more] == 0 || [llength $more] > 20} break
+    puts "ECO: markers left on [llength $more] nets outside the list, routing them again: $more"
+    lappend added {*}$more
+    eco_add_nets $more
+  }
+
+  # Guides back
+  dict for {name guides} $held {
+    eco_restore_guides [$block findNet $name] $guides
+  }
+
+  check_route $log $drc_report
+
+  # Nets changed beyond the list, for the stage report
+  set rerouted [llength $added]
+  set rewritten 0
+  dict for {name code} [wire_codes $block] {
+    if {[dict exists $listed $name] || ![dict exists $before $name] || [dict get $before $name] eq $code} continue
+    if {[wire_points [dict get $before $name]] eq [wire_points $code]} {
+      incr rewritten
+    } else {
+      incr rerouted
+      puts "ECO: $name routed again outside the list"
+    }
+  }
+  return [list $rerouted $rewritten]
+}
+
+# Nets that join the list of route_changed: guides back, wires destroyed
+proc eco_add_nets {names} {
+  upvar listed listed held held
+  set block [ord::get_db_block]
+  foreach name $names {
+    dict set listed $name 1
+    if {[dict exists $held $name]} {
+      eco_restore_guides [$block findNet $name] [dict get $held $name]
+      dict unset held $name
+    }
+  }
+  rip_up $names
+}
+
+# The router's own counts after an ECO route: the violations after its last
+# iteration and the markers in its report, and nets left without wires. Any
+# of them fails the stage, as does a log without the count. The router
+# checks the connectivity of every net that it routed and stops with
+# DRT-0206 on a break.
+proc check_route {log drc_report} {
+  set log_file [open $log]
+  set counts [regexp -all -inline {Number of violations = (\d+)} [read $log_file]]
+  close $log_file
+  if {[llength $counts] == 0} {
+    error "ECO: no violation count in $log"
+  }
+  set violations [lindex $counts end]
   if {![file exists $drc_report]} {
     close [open $drc_report w]
   }
   set drc_file [open $drc_report]
   set markers [regexp -all -line {^violation type:} [read $drc_file]]
   close $drc_file
-  if {![design_is_routed]} {
-    error "ECO: unrouted nets are left"
+  if {$violations > 0 || $markers > 0} {
+    error "ECO: detailed route ended with $violations violations, $markers markers in $drc_report"
   }
-  return $markers
+
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "ECO: [llength $unrouted] nets without wires after the route: [lrange $unrouted 0 9]"
+  }
+}
+
+# Saved guides back on a net. A new guide goes to the head of the net's
+# list, so they are created in reverse to keep their order.
+proc eco_restore_guides {net guides} {
+  foreach guide [lreverse $guides] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set box [odb::new_Rect $x0 $y0 $x1 $y1]
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    odb::delete_Rect $box
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
 }
 
 # Extracted parasitics, read for both corners. Extraction rewrites the

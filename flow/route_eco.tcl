@@ -105,9 +105,11 @@ if {[llength $names]} {
       }
     }
   }
-  rip_up [lsort -unique $names]
+  set names [lsort -unique $names]
+  rip_up $names
   global_route -end_incremental
-  route_changed route_eco $reports/route_eco_drc.rpt
+  lassign [route_changed $names route_eco $reports/route_eco_drc.rpt] rerouted rewritten
+  puts "route ECO: beyond the marked nets, $rerouted nets routed again and $rewritten written again with their rule"
 } else {
   close [open $reports/route_eco_drc.rpt w]
 }

@@ -108,8 +108,9 @@ proc eco_round {round} {
   # Route the changed nets only
   rip_up $changed
   global_route -end_incremental
-  set markers [route_changed timing_eco_round$round $reports/timing_eco_drc_round$round.rpt]
-  puts $report "round $round: $markers router markers, [check_antennas] antenna nets"
+  lassign [route_changed $changed timing_eco_round$round $reports/timing_eco_drc_round$round.rpt] rerouted rewritten
+  puts $report "round $round: no router markers, [check_antennas] antenna nets"
+  puts $report "round $round: beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
 
   extract_to $build/timing_eco/round$round.spef
   slack_line "after round $round"
