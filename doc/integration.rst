@@ -179,38 +179,41 @@ of 0 ps. Inputs are driven by ``BUFx2_ASAP7_75t_R`` (the clocks by
      - Budget
    * - Submission
      - ``sq_``
-     - west, M4 and M6
+     - west, M4 (release 1.0: M4 and M6)
      - ``core_clk``
      - 450 ps
    * - Completion
      - ``cq_``
-     - west, M4 and M6
+     - west, M4 (release 1.0: M4 and M6)
      - ``core_clk``
      - 450 ps
    * - AXI4 read master
      - ``hm_``
-     - north, M5 and M7
+     - north, M5 (release 1.0: M5 and M7)
      - ``core_clk``
      - 500 ps
    * - Backend request, read data, write data, completion
      - ``be_req_``, ``be_rd_``, ``be_wr_``, ``be_cpl_``
-     - east, M4 and M6
+     - east, M4 (release 1.0: M4 and M6)
      - ``core_clk``
      - 550 ps
    * - AXI4-Lite registers
      - ``csr_``
-     - south, M5 and M7
+     - south, M5 (release 1.0: M5 and M7)
      - ``ctrl_clk``
      - 900 ps
    * - Scan
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, M5 and M7
+     - south, M5 (release 1.0: M5 and M7)
      - both
      - half the period of the clock
 
 The pin table (``handoff/pins.csv``) lists every pin shape with its edge, its
 position along the edge, layer, centre and size, in R0. Along each edge pins
-are listed from the lower or left end.
+are listed from the lower or left end. In release 1.1 the east edge is split
+by stream: write data and tag in the north half, read data, tag and status
+in the south half, and requests, completions and both streams' valid, ready
+and last within 7.5 um of the middle.
 
 Power
 -----
@@ -339,7 +342,10 @@ Views
 
 ``make handoff`` writes the views into ``build/jocote_nce/handoff/`` from the
 final database, and ``make handoff-update`` copies the small ones into
-``handoff/``, where sign-off holds them equal to the built copies.
+``handoff/``, where sign-off holds them equal to the built copies. The views
+committed under ``handoff/`` are release 1.0's until release 1.1 is signed
+off; the mirror report (``mirror.txt``) now requires all four orientations,
+so it fails on release 1.0's abstract by design.
 
 .. list-table::
    :header-rows: 1

@@ -48,13 +48,16 @@ repair_timing -setup -verbose
 # repair is short; the margin covers the step to extracted parasitics. The
 # incremental route starts first, or it misses the new buffers' nets and
 # crashes in detailed_placement.
-# The repair stops after 300 iterations. On the first build of the mirrored
-# floorplan it reached its best by iteration 260 (-1.7 ps against the 8 ps
-# margin, 2,894 endpoints at the start) and then went on adding a buffer an
-# iteration, with no gain, at one scan input of the fetch.
+# On the first build of the mirrored floorplan, with an 8 ps margin, the
+# repair reached its best by iteration 260 (2,894 endpoints at the start,
+# then -1.7 ps against the margin at one scan input of the fetch) and went
+# on adding a buffer an iteration with no gain; -max_iterations did not
+# stop it. The margin is therefore 6 ps, which that endpoint meets, and
+# the timing ECO repairs hold again on extracted parasitics. The buffer
+# limit, 1% of the cells, ends any such loop.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 8 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 6 -max_buffer_percent 1 -verbose
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $reports/global_route_congestion_timing.rpt

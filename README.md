@@ -1,4 +1,4 @@
-# Jocote-NCE, release 1.0
+# Jocote-NCE
 
 Jocote-NCE is the NVMe Copy and Dataset Management (deallocate) offload
 engine of the DPU's storage-emulation tile. It takes 64-byte submission
@@ -8,32 +8,46 @@ the ranges into backend requests of at most 4 KiB, moves Copy data through a
 ASAP7 block at 1.0 GHz with 20 SRAM macros, taken from SystemVerilog through
 ORFS synthesis and the project's own Tcl stages.
 
-![Routed layout, M2 to M7](runs/route/layout.png)
+![Routed layout of release 1.0, M2 to M7](runs/route/layout.png)
 
-## Status
+## Releases
 
-Release 1.0, signed off: `signoff run signoff/jocote_nce.toml --release`
-ends SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on
-the final database built from commit 4113720, and every project check
-passes on it, the final clock report among them. The release notes
-(Jocote-NCE release 1.0, under doc/) give the run, the hand-off views with
-their sums and the known limitations; the integration notes (Jocote-NCE
-integration notes) are for the engineer who places the block.
+| Release | Commit | Rebuild | State |
+|---|---|---|---|
+| 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
+| 1.1 | not yet released | `make signoff` on main | in preparation, not signed off |
 
-Closed: every target of the specification in the table below, at SS, TT
-and FF, with nothing in signoff/pending. The closure pass
-(Closure on the frozen outline, under runs/) met the insertion window and skew on extracted
-parasitics (0 of 15,412 clock pins outside 270 to 350 ps), IR drop, the
-deck, port timing and slew; its route repair stage routed again the two
-nets that sign-off had named after the ECO routes (one open clock net, one
-gated clock net 64 nm from a wide clock-rule wire on M6). Open: nothing in
-the pending list; the known limitations below stand. The RTL has not
-changed since its freeze (Jocote-NCE specification, RTL freeze).
+Release 1.0 is the signed-off block: `signoff run signoff/jocote_nce.toml
+--release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna,
+levels) on the final database built from commit 4113720, whose flow inputs
+are those of the release commit, and every project check passed on it. Its
+release notes (Jocote-NCE release 1.0, under doc/) give the run, the views
+with their sums and the known limitations. At that commit the Makefile's
+default thread count was 8, so the rebuild names the 14 that the release
+was built with.
 
-"Sign-off" in the table is the release run on commit 4113720's final
-database (`make -j4 signoff NUM_CORES=14` for the project's checks and
-views, then `signoff run signoff/jocote_nce.toml -j 14 --release`); a second
-full run with `--record` wrote runs/signoff.csv from the same database.
+Main carries release 1.1, which is not signed off yet. It keeps the frozen
+RTL (a3cb2be) and the locked outline, and changes the layout so that the
+tile may place the block in R0, MX, MY or R180:
+
+- Every west and east signal pin is on M4 and every north and south pin on
+  M5, on the platform's tracks, and the M9 supply pins stand half a pitch
+  apart, so that one tile grid meets every orientation (Jocote-NCE
+  integration notes, Placement and Power).
+- The staging banks end 11.88 um short of the east edge, which opens an
+  escape channel for the backend pins, and the east edge is split by
+  stream (Jocote-NCE specification, Pins; Floorplan and pin study, under
+  runs/).
+- The clock rule's spacing on M6 and M7 is the 72 nm that the technology
+  LEF asks beside its 3x-wide wires.
+- The ECO stages hold back every other net's guides, so the router routes
+  only the nets that they change, and each ECO route fails on any router
+  violation, marker or net without wires. The route repair stage and its
+  list of nets are gone.
+- `make signoff` is the whole build at the release thread count (14).
+
+The table below gives release 1.0's figures. Release 1.1's build record
+(Release 1.1 build, under runs/) says how far its build has come.
 
 ## Targets and results
 
@@ -95,14 +109,15 @@ project configures it in signoff/ and does not wrap or copy it.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `make place`, `make cts`, `make route`, `make clock-trim`, `make timing-eco`, `make final` | Flow stages; each writes a database under build/jocote_nce/. The clock trim and the timing ECO work on the routed database with extracted parasitics and route only the nets they change; the route repair stage (`5_6_route_check`) routes the nets listed in flow/reroute_nets.txt again from fresh guides |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route`, `make route`, `make clock-trim`, `make timing-eco`, `make final` | Flow stages; each writes a database under build/jocote_nce/ and runs again when the content of its inputs changes. The clock trim and the timing ECO work on the routed database with extracted parasitics and route only the nets they change |
+| `make congestion`, `python3 scripts/channel_use.py` | Global route of the placed design and the use of the east escape channel from its guides |
 | `make clock-report`, `make clock-report-final`, `make clock-report-corners`, `make own-checks` | Insertion delay by endpoint group after the tree and on extracted parasitics (SS judged, TT and FF for information); hold-buffer area, SLVT share, scan shift and four-state reset checks |
 | `make clock-correlation` | The tree stage's clock arrivals against extraction of the routed tree, by endpoint group |
 | `make handoff`, `make handoff-update` | Hand-off views from the final database (Jocote-NCE integration notes, Views); the second copies the small ones into handoff/ |
 | `make release-views` | Sizes and SHA-256 sums of the large hand-off views, the table of the release notes (Jocote-NCE release 1.0, Views) |
 | `make check-floorplan-final`, `make area-report`, `make picture-final` | Outline, utilization, pins, layers and chains on the final database; areas by kind; picture of the routed GDS |
 | `make check-floorplan` | Holds the placed database and the flow settings to the floorplan and scan targets |
-| `make signoff` | Rebuilds everything to the final database and runs the project's checks and the full sign-off |
+| `make signoff` | Rebuilds everything to the final database at 14 threads and runs the project's checks, the hand-off views and the full sign-off |
 | `make prove-fetch-ring` | Proves that no two entries of a range-store chunk register wait for the same macro |
 
 `build/` is ignored by git; make it a link to a scratch folder if the
@@ -142,24 +157,21 @@ checkout sits on a small disk.
   metal to the cells' and macros' pins only.
 - The own checks' self-tests stand as faults in the sign-off configuration
   and run with every sign-off (8 of 8 caught).
-- Only R0 keeps every pin of the block on its routing track; a mirrored
-  copy has its M4 and M6 (or M5 and M7) pins 8 nm off one set of tracks
-  (Jocote-NCE integration notes, Placement).
-- The insertion window is met with little to spare: the earliest
+- In release 1.0 the insertion window is met with little to spare: the earliest
   `core_clk` pin is 0.6 ps above 270 ps and the latest 1.3 ps below 350 ps
   (SS, extracted). Four clock gates with no free row space beside them were
   slowed in place by taking the regular-Vt flavour of the same cell.
-- The clock rule's wires on M6 and M7 are three times the minimum width
-  with twice the minimum spacing (64 nm), but the technology LEF asks 72 nm
-  beside a wire wider than 33 nm, and the router holds neighbours to the
-  rule's spacing. After the clock trim one gated clock net ran 64 nm from
-  such a wire; the route repair stage routed it again under a rule of its
-  own with 72 nm spacing on M6 and M7. A clock rule with that spacing would
-  remove the cause, and needs a new tree and route.
-- The detailed router's repair passes in the ECO stages reroute nets that
-  the stages did not ask for (884 in the timing ECO). One of them came back
-  open on the second closure build. The route repair stage routes the nets
-  that sign-off named again from fresh guides (flow/reroute_nets.txt, each
-  with its finding), and its own route changed 75 nets more; the other
-  rerouted nets rely on sign-off's LVS, routing and parasitics checks, which
-  pass on the final database.
+- Release 1.0 only: the block may be placed in R0 alone, the clock rule's
+  spacing on M6 and M7 (64 nm) is below the LEF's 72 nm beside its wide
+  wires, and the ECO routes rerouted nets that they were not asked to
+  route (884 in the timing ECO); its route repair stage routed the nets
+  that sign-off named again. Main removes all three at their cause for
+  release 1.1.
+- Main (release 1.1): the ECO route's second pass, which takes back up to
+  20 nets outside the list that a remaining marker names, has been run only
+  with a stand-in router, not in a real route. Opens are checked by the
+  router's own connectivity check on the nets that it routed and by a
+  count of nets without wires; there is no geometric open check of the
+  project's own. The router rewrites the wire data of some clock nets that
+  it does not route (342 in a trial), with the same points and vias; the
+  stage counts them apart and the cause is not known.
