@@ -48,13 +48,13 @@ repair_timing -setup -verbose
 # repair is short; the margin covers the step to extracted parasitics. The
 # incremental route starts first, or it misses the new buffers' nets and
 # crashes in detailed_placement.
-# On the first build of the mirrored floorplan, with an 8 ps margin, the
-# repair reached its best by iteration 260 (2,894 endpoints at the start,
-# then -1.7 ps against the margin at one scan input of the fetch) and went
-# on adding a buffer an iteration with no gain; -max_iterations did not
-# stop it. The margin is therefore 6 ps, which that endpoint meets, and
-# the timing ECO repairs hold again on extracted parasitics. The buffer
-# limit, 1% of the cells, ends any such loop.
+# On the first build of the mirrored floorplan the repair took the worst
+# endpoint from -15.3 to -1.7 ps by iteration 200 (a scan input of the
+# fetch) and then went on adding a buffer an iteration with no gain there;
+# -max_iterations did not stop it. The buffer limit, 1% of the cells, ends
+# such a loop, and the timing ECO repairs what is left on extracted
+# parasitics. The 6 ps margin leaves 1,318 endpoints to repair against
+# 2,894 at 8 ps.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 6 -max_buffer_percent 1 -verbose
