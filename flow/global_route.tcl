@@ -50,11 +50,11 @@ repair_timing -setup -verbose
 # crashes in detailed_placement.
 # On the first build of the mirrored floorplan the repair took the worst
 # endpoint from -15.3 to -1.7 ps by iteration 200 (a scan input of the
-# fetch) and then went on adding a buffer an iteration with no gain there;
-# -max_iterations did not stop it. The buffer limit, 1% of the cells, ends
-# such a loop, and the timing ECO repairs what is left on extracted
-# parasitics. The 6 ps margin leaves 1,318 endpoints to repair against
-# 2,894 at 8 ps.
+# fetch), and from there worst and total slack stayed put while it added a
+# buffer an iteration; -max_iterations did not stop it. The buffer limit,
+# 1% of the cells, ends it, and the timing ECO repairs what is left on
+# extracted parasitics. The 6 ps margin leaves 1,318 endpoints to repair
+# against 2,894 at 8 ps.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 6 -max_buffer_percent 1 -verbose

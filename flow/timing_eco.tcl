@@ -47,11 +47,13 @@ proc eco_round {round} {
 
   # Repair
   # The margins cover the difference between the corners timed here and the
-  # typical corner, and the few ps that new wires add.
+  # typical corner, and the few ps that new wires add. Hold repair stops at
+  # 1% of the cells in buffers, as at global route, where it once went on
+  # adding a buffer an iteration with the worst slack unchanged.
   global_route -start_incremental
   repair_design -slew_margin 3 -cap_margin 3
   repair_timing -setup -setup_margin 3
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 1
 
   # Legalise new and resized cells only: every other cell is locked.
   set locked {}
