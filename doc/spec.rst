@@ -356,6 +356,15 @@ first or second H level. SRAM pins aim at about 300 ps and flops at about 320
 ps. The ``ctrl_clk`` tree is small and gets placed delay at its root to land in
 the same window.
 
+The trunk, the H-tree and the SRAM branches route under a clock rule on M5 to
+M7: minimum width on M5 and three times the minimum on M6 and M7 (96 nm), and
+twice the minimum spacing, or the spacing that the technology LEF's table
+asks beside a wire of the rule's width where that is more. On M6 and M7 the
+table asks 72 nm beside a 96 nm wire, against 64 nm for twice the minimum,
+and the router keeps a neighbour at the larger of the two nets' rule
+spacings, so a rule with 64 nm let it place a wire where the deck rejects
+it.
+
 The early arrival of a pin lies 45 to 56 ps below its late one at the slow
 corner, against about 31 ps that the derates alone give at 310 ps. The rest
 is the library's input capacitance range: the early side of the analysis

@@ -52,12 +52,18 @@ repair_timing -setup -verbose
 # endpoint from -15.3 to -1.7 ps by iteration 200 (a scan input of the
 # fetch), and from there worst and total slack stayed put while it added a
 # buffer an iteration; -max_iterations did not stop it. The buffer limit,
-# 1% of the cells, ends it, and the timing ECO repairs what is left on
-# extracted parasitics. The 6 ps margin leaves 1,318 endpoints to repair
-# against 2,894 at 8 ps.
+# 0.5% of the cells, ends it with RSZ-0060, which is an error, so the
+# repair is caught and its buffers are kept. The timing ECO repairs what is
+# left on extracted parasitics. The 6 ps margin leaves 1,318 endpoints to
+# repair against 2,894 at 8 ps.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 6 -max_buffer_percent 1 -verbose
+if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 0.5 -verbose} message]} {
+  if {![string match *RSZ-0060* $message] && $message ne "RSZ-0060"} {
+    error $message
+  }
+  puts "Hold repair stopped at its buffer limit: $message"
+}
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $reports/global_route_congestion_timing.rpt

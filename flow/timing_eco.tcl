@@ -48,12 +48,18 @@ proc eco_round {round} {
   # Repair
   # The margins cover the difference between the corners timed here and the
   # typical corner, and the few ps that new wires add. Hold repair stops at
-  # 1% of the cells in buffers, as at global route, where it once went on
-  # adding a buffer an iteration with the worst slack unchanged.
+  # 1% of the cells in buffers (RSZ-0060, an error, caught), as at global
+  # route, where it once went on adding a buffer an iteration with the worst
+  # slack unchanged.
   global_route -start_incremental
   repair_design -slew_margin 3 -cap_margin 3
   repair_timing -setup -setup_margin 3
-  repair_timing -hold -hold_margin 4 -max_buffer_percent 1
+  if {[catch {repair_timing -hold -hold_margin 4 -max_buffer_percent 1} message]} {
+    if {![string match *RSZ-0060* $message] && $message ne "RSZ-0060"} {
+      error $message
+    }
+    puts $report "round $round: hold repair stopped at its buffer limit"
+  }
 
   # Legalise new and resized cells only: every other cell is locked.
   set locked {}
