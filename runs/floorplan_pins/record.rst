@@ -90,6 +90,13 @@ setup slack at placement is +14.3 ps (release 1.0: +11.1 ps).
    south/M5/ 143
    west/M4/ 644
 
+The placed design of the chosen arrangement is in ``layout.png`` beside this
+record (``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py`` on
+the placed database; flops coloured by unit). The drain's flops (teal) fill
+the channel beside the north bank, where the write data pins sit, and the
+ingest's (orange) the channel beside the south bank, where the read data
+pins sit.
+
 Clock ports
 -----------
 
