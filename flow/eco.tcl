@@ -202,7 +202,8 @@ proc wire_points {code} {
 }
 
 # Detailed route of the listed nets, whose wires were destroyed. Returns the
-# number of other nets routed again, which should be zero or close to it,
+# number of other nets routed again, which is zero unless a marker needed
+# them moved (see the passes below),
 # and the number of other nets only written again with their rule on more
 # paths. The router does the latter to clock nets that it does not route,
 # so far on M1 and M2 only, where the clock rule keeps the default width.
@@ -239,9 +240,13 @@ proc route_changed {nets stem drc_report} {
     }
   }
 
-  # A marker that the router cannot clear without moving a net outside the
-  # list sends those nets to a second pass, whole: on a trial ECO a new
-  # buffer's net ended in a short with a wire that ran over the buffer's pin.
+  # A marker left after the first pass widens the route. On a trial ECO a
+  # new buffer's net ended in a short with a wire that ran over the
+  # buffer's pin, and routing that wire again as well left the short where
+  # it was. The second pass gives back the guides of every net within 5 um
+  # of a marker, so that the router may move them, and routes the nets
+  # outside the list that a marker names again, whole. The third gives back
+  # every guide, as the stage was before.
   set attempt 0
   set pass 0
   set added {}
@@ -271,19 +276,50 @@ proc route_changed {nets stem drc_report} {
     }
 
     set more {}
+    set windows {}
     if {[file exists $drc_report]} {
       set drc_file [open $drc_report]
-      foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
+      set text [read $drc_file]
+      close $drc_file
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
         if {![dict exists $listed $name] && $name ni $more} {
           lappend more $name
         }
       }
-      close $drc_file
+      set reach 5000
+      foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        lappend windows [list [expr {round($x0 * 1000) - $reach}] [expr {round($y0 * 1000) - $reach}] \
+          [expr {round($x1 * 1000) + $reach}] [expr {round($y1 * 1000) + $reach}]]
+      }
     }
-    if {$pass > 1 || [llength $more] == 0 || [llength $more] > 20} break
-    puts "ECO: markers left on [llength $more] nets outside the list, routing them again: $more"
-    lappend added {*}$more
-    eco_add_nets $more
+    if {$pass >= 3 || [llength $windows] == 0 || [llength $more] > 20} break
+    if {[llength $more]} {
+      puts "ECO: pass $pass left markers on [llength $more] nets outside the list, routing them again: $more"
+      lappend added {*}$more
+      eco_add_nets $more
+    }
+    set freed 0
+    foreach name [dict keys $held] {
+      if {$pass == 1} {
+        set near 0
+        foreach guide [dict get $held $name] {
+          lassign $guide layer via_layer gx0 gy0 gx1 gy1
+          foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1
+            if {$gx0 < $wx1 && $gx1 > $wx0 && $gy0 < $wy1 && $gy1 > $wy0} {
+              set near 1
+              break
+            }
+          }
+          if {$near} break
+        }
+        if {!$near} continue
+      }
+      eco_restore_guides [$block findNet $name] [dict get $held $name]
+      dict unset held $name
+      incr freed
+    }
+    puts "ECO: pass $pass left [llength $windows] markers; pass [expr {$pass + 1}] may also move $freed nets near them"
   }
 
   # Guides back
