@@ -65,3 +65,54 @@ chain in another leaf cluster. On placement parasitics at FF it meets hold
 by 6.2 ps, with its capture clock 26.7 ps after the launch clock (the
 capture leaf's driver has a delay cell in front, ``clock_pad_37511750``).
 Why the repair adds buffers there without gain was not found.
+
+With the guard the stage ended with 408 hold buffers, no overflow on any
+layer after the repairs' incremental routes, and on global-route
+parasitics a worst setup slack of +0.4 ps (SS) and a worst hold slack of
+-1.8 ps (the scan input above), with no antenna violation. The design area
+is 25,744 um2 (53% of the core).
+
+ECO routes
+----------
+
+The clock trim and the timing ECO route their changed nets on the routed
+database. In release 1.0 the timing ECO's route changed the wires of 884
+nets beyond the 760 that it routed. A trial on release 1.0's clock-trim
+database (12 buffers added in front of flops and 2 resized, 28 nets to
+route, 6 threads) compared every net's wire with the wire before the route,
+after each of the router's iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router stage
+     - Markers
+     - Nets outside the list with new points or vias
+   * - Incremental global route
+     - 
+     - 0 (no other net's guides changed)
+   * - Iterations 0 to 2
+     - 111, 14, 11
+     - 0
+   * - Iteration 3, the first repair iteration
+     - 0
+     - 26
+
+The first three iterations route only nets without wires; from the fourth
+the router repairs a marker by routing again every net in it that has
+guides. Release 1.0's 884 split into 543 nets routed again (25 of them clock
+nets) and 341 whose wire data was rewritten with the same points and vias
+(clock nets whose rule the router writes on more paths). The ECO routes now
+hold back the guides of every net outside their list, and a net without
+guides is never routed again. On the trial that route ended with one short
+between a new buffer's net and a net outside the list (M2, at 66.88,
+180.58 um), which the old route had cleared by routing the other net again.
+Routing that net again as well, whole, left the short in place after the
+second pass (50 min at 8 threads). The route therefore widens step by step:
+the second pass lets the router move every net within 5 um of a remaining
+marker, the third every net, and the nets moved are counted in the stage's
+report. Each ECO route ends with the router's own violation count, its
+marker report and a count of nets without wires, and fails the stage on any
+of them. That check failed, as it must, on the trial's database with one
+unlisted net's wire destroyed, on the short above, and on a log without a
+violation count. The widened passes had not run at the time of this record.

@@ -167,9 +167,13 @@ checkout sits on a small disk.
   route (884 in the timing ECO); its route repair stage routed the nets
   that sign-off named again. Main removes all three at their cause for
   release 1.1.
-- Main (release 1.1): the ECO route's second pass, which takes back up to
-  20 nets outside the list that a remaining marker names, has been run only
-  with a stand-in router, not in a real route. Opens are checked by the
+- Main (release 1.1): when the first pass of an ECO route leaves a
+  marker, a second pass lets the router move the nets within 5 um of it and
+  a third every net, and the nets that they route again are counted in the
+  stage report. On a trial ECO of 28 nets the first pass left one short
+  against a net outside the list, and routing that net again as well left
+  the short in place (Release 1.1 build, ECO routes); the widened passes
+  have not run yet. Opens are checked by the
   router's own connectivity check on the nets that it routed and by a
   count of nets without wires; there is no geometric open check of the
   project's own. The router rewrites the wire data of some clock nets that
