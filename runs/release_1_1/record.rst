@@ -72,6 +72,24 @@ parasitics a worst setup slack of +0.4 ps (SS) and a worst hold slack of
 -1.8 ps (the scan input above), with no antenna violation. The design area
 is 25,744 um2 (53% of the core).
 
+Detailed route
+--------------
+
+The detailed route ended with no router marker and no antenna violation
+in 1 h 10 min at 14 threads (release 1.0: 1 h 7 min, with a trial ECO route
+of 8 threads running beside it for part of the time here):
+
+.. code-block:: text
+
+   Number of violations = 29786, 5985, 4957, 340, 49, 1, 1, 0
+   Total wire length = 733733 um.
+   Total number of vias = 804729.
+   Detailed route: 0 router markers, 0 antenna nets
+
+Release 1.0's first pass went 31,297, 7,196, 6,372, 821, 328, 120, 38, 33,
+33, 0 over ten iterations, for 730,307 um of wire. The route ECO stage had
+no marker to repair.
+
 ECO routes
 ----------
 
