@@ -252,3 +252,30 @@ each run that decided something is in the file named in the last column.
      - not run
      - 24,807
      - floorplan_pins/record.rst
+   * - Release 1.1 build, clock tree
+     - clock tree with setup and hold repair
+     - +0.9 (SS), +165.8 (FF)
+     - 0
+     - +7.4 (SS), +3.6 (FF)
+     - not run
+     - not run
+     - 10,855 standard cells
+     - release_1_1/record.rst
+   * - Release 1.1 build, global route
+     - global route with repair (hold repair stopped at 408 buffers)
+     - +0.4 (SS)
+     - 0
+     - -1.8
+     - 0
+     - not run
+     - 25,744
+     - release_1_1/record.rst
+   * - Release 1.1 build, detailed route
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 25,744
+     - release_1_1/record.rst
