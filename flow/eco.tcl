@@ -245,8 +245,10 @@ proc route_changed {nets stem drc_report} {
   # buffer's pin, and routing that wire again as well left the short where
   # it was. The second pass gives back the guides of every net within 5 um
   # of a marker, so that the router may move them, and routes the nets
-  # outside the list that a marker names again, whole. The third gives back
-  # every guide, as the stage was before.
+  # outside the list that a marker names again, whole, if there are at most
+  # 20. The third gives back every guide, as the stage was before. The
+  # first clock trim of the mirrored floorplan left 90 markers after the
+  # first pass.
   set attempt 0
   set pass 0
   set added {}
@@ -292,8 +294,8 @@ proc route_changed {nets stem drc_report} {
           [expr {round($x1 * 1000) + $reach}] [expr {round($y1 * 1000) + $reach}]]
       }
     }
-    if {$pass >= 3 || [llength $windows] == 0 || [llength $more] > 20} break
-    if {[llength $more]} {
+    if {$pass >= 3 || [llength $windows] == 0} break
+    if {[llength $more] && [llength $more] <= 20} {
       puts "ECO: pass $pass left markers on [llength $more] nets outside the list, routing them again: $more"
       lappend added {*}$more
       eco_add_nets $more

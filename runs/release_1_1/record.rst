@@ -90,6 +90,38 @@ Release 1.0's first pass went 31,297, 7,196, 6,372, 821, 328, 120, 38, 33,
 33, 0 over ten iterations, for 730,307 um of wire. The route ECO stage had
 no marker to repair.
 
+Clock trim
+----------
+
+On extracted parasitics of the routed tree, before the trim (leaf drivers,
+SS, with the 5% derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``core_clk`` early
+     - ``core_clk`` late
+     - Skew
+     - Leaf drivers outside 270 to 350 ps
+   * - Release 1.0
+     - 259.2 to 306.8
+     - 307.8 to 360.2
+     - 100.9
+     - 234 of 1,322
+   * - Release 1.1
+     - 257.7 to 311.4
+     - 305.5 to 363.5
+     - 105.9
+     - 324 of 1,284
+
+``ctrl_clk`` read 269.0 to 285.8 early and 314.7 to 333.5 late (1.0: 266.8 to
+284.4 and 311.8 to 331.9). The latest leaf is again the fetch's read-skid
+gate ``u_fetch.u_r_skid.g_slice[7].u_gate1.u_icg`` (363.5 ps), whose
+tree-stage delay cell the trim removed. Aiming 5 ps inside each end of the
+window, the first round put 631 delay cells in front of early leaves (1.0,
+aiming 2 ps inside: 325), sized 8 leaf drivers up and slowed 8 in place.
+
 ECO routes
 ----------
 
