@@ -247,8 +247,10 @@ proc route_changed {nets stem drc_report} {
   # of a marker, so that the router may move them, and routes the nets
   # outside the list that a marker names again, whole, if there are at most
   # 20. The third gives back every guide, as the stage was before. The
-  # first clock trim of the mirrored floorplan left 90 markers after the
-  # first pass.
+  # first clock trim of the mirrored floorplan still had 90 markers after
+  # the first pass's eighth iteration, and in its ninth (stubborn tiles) the
+  # router grew to 48 GB and was killed, so the first pass stops after
+  # eight.
   set attempt 0
   set pass 0
   set added {}
@@ -257,7 +259,7 @@ proc route_changed {nets stem drc_report} {
     while {1} {
       incr attempt
       set log $::build/${stem}_attempt$attempt.log
-      set command [list detailed_route -droute_end_iter 10 -output_drc $drc_report -verbose 1]
+      set command [list detailed_route -droute_end_iter [expr {$pass == 1 ? 8 : 10}] -output_drc $drc_report -verbose 1]
       if {![catch {tee -file $log $command} message]} {
         break
       }
