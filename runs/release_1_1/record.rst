@@ -122,6 +122,17 @@ tree-stage delay cell the trim removed. Aiming 5 ps inside each end of the
 window, the first round put 631 delay cells in front of early leaves (1.0,
 aiming 2 ps inside: 325), sized 8 leaf drivers up and slowed 8 in place.
 
+Its route, with every other net's guides held back, did not finish. The
+router's violations went 637, 184, 174, 131, 108, 98, 90, 90 over the first
+eight iterations, and in the ninth (stubborn tiles) the router grew to 48 GB
+and the kernel killed it (``Out of memory: Killed process ... openroad.bin
+... anon-rss:48035284kB``). In release 1.0 the same stage's routes, with
+every guide, peaked at about 20 GB and ended with no marker. The 90 markers
+lie where new delay cells meet wires that the route was not allowed to move.
+The first pass now stops after eight iterations and the widened passes take
+over; that version was started again at the end of this build's session and
+its result is not in this record.
+
 ECO routes
 ----------
 
@@ -166,3 +177,16 @@ marker report and a count of nets without wires, and fails the stage on any
 of them. That check failed, as it must, on the trial's database with one
 unlisted net's wire destroyed, on the short above, and on a log without a
 violation count. The widened passes had not run at the time of this record.
+
+What was not run
+----------------
+
+The clock trim did not complete, so the timing ECO, the final stage, the
+project's own checks on the final database, the final clock report, the
+hand-off views (LEF, Liberty, SDC, pin table and insertion report of 1.1),
+the mirror check on the final abstract and the sign-off run did not run on
+this build. The figures above are those of the stages that ran: no
+insertion window, skew, WNS or hold at sign-off, IR drop, DRC, routing check,
+hold-buffer share, SLVT share or power exists yet for release 1.1, so the
+before-and-after table against release 1.0 is not written. The full build
+from a clean checkout (``make signoff``) has not been run.

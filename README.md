@@ -15,7 +15,7 @@ ORFS synthesis and the project's own Tcl stages.
 | Release | Commit | Rebuild | State |
 |---|---|---|---|
 | 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
-| 1.1 | not yet released | `make signoff` on main | in preparation, not signed off |
+| 1.1 | not yet released | `make signoff` on main | in preparation: built to the detailed route, not signed off |
 
 Release 1.0 is the signed-off block: `signoff run signoff/jocote_nce.toml
 --release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna,
@@ -46,8 +46,15 @@ tile may place the block in R0, MX, MY or R180:
   list of nets are gone.
 - `make signoff` is the whole build at the release thread count (14).
 
-The table below gives release 1.0's figures. Release 1.1's build record
-(Release 1.1 build, under runs/) says how far its build has come.
+The table below gives release 1.0's figures. Release 1.1's build has
+reached the clock trim: the floorplan, placement (+14.3 ps setup with ideal
+clocks), clock tree, global route (no overflow) and detailed route (no
+router marker, no antenna violation) ran on the new floorplan, and the mirror
+check passes in all four orientations on an abstract of its pins and power
+grid. The clock trim's first route, with the new ECO route, ran out of
+memory. There is no final database, sign-off run or hand-off view of 1.1
+yet, and the committed views under handoff/ are release 1.0's (Release 1.1
+build, and Floorplan and pin study, under runs/).
 
 ## Targets and results
 
@@ -172,8 +179,11 @@ checkout sits on a small disk.
   a third every net, and the nets that they route again are counted in the
   stage report. On a trial ECO of 28 nets the first pass left one short
   against a net outside the list, and routing that net again as well left
-  the short in place (Release 1.1 build, ECO routes); the widened passes
-  have not run yet. Opens are checked by the
+  the short in place (Release 1.1 build, ECO routes). On the first clock
+  trim of release 1.1 the first pass left 90 markers after eight
+  iterations, and in the ninth the router grew to 48 GB and was killed; the
+  first pass now stops after eight, and the widened passes have not run
+  yet. Opens are checked by the
   router's own connectivity check on the nets that it routed and by a
   count of nets without wires; there is no geometric open check of the
   project's own. The router rewrites the wire data of some clock nets that
