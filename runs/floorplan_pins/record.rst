@@ -1,5 +1,5 @@
-Floorplan and pin study for mirrored placement
-==============================================
+Floorplan and pin study
+=======================
 
 Release 1.1 must be placeable in R0, MX, MY and R180 with every signal pin on
 a track, so each edge pair gets one pin layer (Jocote-NCE specification,
