@@ -34,7 +34,7 @@ tile may place the block in R0, MX, MY or R180:
   M5, on the platform's tracks, and the M9 supply pins stand half a pitch
   apart, so that one tile grid meets every orientation (Jocote-NCE
   integration notes, Placement and Power).
-- The staging banks end 11.88 um short of the east edge, which opens an
+- The staging banks end 11.88 um short of the core's east edge, which opens an
   escape channel for the backend pins, and the east edge is split by
   stream (Jocote-NCE specification, Pins; Floorplan and pin study, under
   runs/).
@@ -56,7 +56,7 @@ memory. There is no final database, sign-off run or hand-off view of 1.1
 yet, and the committed views under handoff/ are release 1.0's (Release 1.1
 build, and Floorplan and pin study, under runs/).
 
-## Targets and results
+## Targets and results of release 1.0
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
