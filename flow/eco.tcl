@@ -249,8 +249,9 @@ proc route_changed {nets stem drc_report} {
   # 20. The third gives back every guide, as the stage was before. The
   # first clock trim of the mirrored floorplan still had 90 markers after
   # the first pass's eighth iteration, and in its ninth (stubborn tiles) the
-  # router grew to 48 GB and was killed, so the first pass stops after
-  # eight.
+  # router grew to 48 GB and was killed. It did so again with an end
+  # iteration of 8, which the router counts from 0, so the first pass ends
+  # at 7.
   set attempt 0
   set pass 0
   set added {}
@@ -259,7 +260,7 @@ proc route_changed {nets stem drc_report} {
     while {1} {
       incr attempt
       set log $::build/${stem}_attempt$attempt.log
-      set command [list detailed_route -droute_end_iter [expr {$pass == 1 ? 8 : 10}] -output_drc $drc_report -verbose 1]
+      set command [list detailed_route -droute_end_iter [expr {$pass == 1 ? 7 : 10}] -output_drc $drc_report -verbose 1]
       if {![catch {tee -file $log $command} message]} {
         break
       }

@@ -129,9 +129,12 @@ and the kernel killed it (``Out of memory: Killed process ... openroad.bin
 ... anon-rss:48035284kB``). In release 1.0 the same stage's routes, with
 every guide, peaked at about 20 GB and ended with no marker. The 90 markers
 lie where new delay cells meet wires that the route was not allowed to move.
-The first pass now stops after eight iterations and the widened passes take
-over; that version was started again at the end of this build's session and
-its result is not in this record.
+The first pass was then given an end iteration of 8 and the stage run again.
+It repeated the same counts (637 to 90) and then ran the ninth iteration as
+well, since the router counts iterations from 0, and grew to 41 GB within
+five minutes of it, when the run was stopped. The first pass now ends at
+iteration 7, and the widened passes, which have not run, take over from
+there.
 
 ECO routes
 ----------

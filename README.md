@@ -181,9 +181,10 @@ checkout sits on a small disk.
   against a net outside the list, and routing that net again as well left
   the short in place (Release 1.1 build, ECO routes). On the first clock
   trim of release 1.1 the first pass left 90 markers after eight
-  iterations, and in the ninth the router grew to 48 GB and was killed; the
-  first pass now stops after eight, and the widened passes have not run
-  yet. Opens are checked by the
+  iterations, and in the ninth the router grew to 48 GB and was killed. An
+  end iteration of 8 ran that ninth iteration too (about 41 GB when the run
+  was stopped), so the first pass now ends at iteration 7. The widened
+  passes have not run yet. Opens are checked by the
   router's own connectivity check on the nets that it routed and by a
   count of nets without wires; there is no geometric open check of the
   project's own. The router rewrites the wire data of some clock nets that
