@@ -246,11 +246,12 @@ proc route_changed {nets stem drc_report} {
   # it was. The second pass gives back the guides of every net within 5 um
   # of a marker, so that the router may move them, and routes the nets
   # outside the list that a marker names again, whole, if there are at most
-  # 20. The third gives back every guide, as the stage was before. The
+  # 400. The third gives back every guide, as the stage was before. The
   # first clock trim of the mirrored floorplan still had 90 markers after
-  # the first pass's eighth iteration, and in its ninth (stubborn tiles) the
-  # router grew to 48 GB and was killed. It did so again with an end
-  # iteration of 8, which the router counts from 0, so the first pass ends
+  # the first pass's eighth iteration (70 of them M2 shorts, with the wires
+  # of nets outside the list fixed in place), and in its ninth (stubborn
+  # tiles) the router grew to 48 GB and was killed. It did so again with an
+  # end iteration of 8, which the router counts from 0, so every pass ends
   # at 7.
   set attempt 0
   set pass 0
@@ -260,7 +261,7 @@ proc route_changed {nets stem drc_report} {
     while {1} {
       incr attempt
       set log $::build/${stem}_attempt$attempt.log
-      set command [list detailed_route -droute_end_iter [expr {$pass == 1 ? 7 : 10}] -output_drc $drc_report -verbose 1]
+      set command [list detailed_route -droute_end_iter 7 -output_drc $drc_report -verbose 1]
       if {![catch {tee -file $log $command} message]} {
         break
       }
@@ -298,7 +299,7 @@ proc route_changed {nets stem drc_report} {
       }
     }
     if {$pass >= 3 || [llength $windows] == 0} break
-    if {[llength $more] && [llength $more] <= 20} {
+    if {[llength $more] && [llength $more] <= 400} {
       puts "ECO: pass $pass left markers on [llength $more] nets outside the list, routing them again: $more"
       lappend added {*}$more
       eco_add_nets $more
