@@ -365,9 +365,9 @@ foreach round {1 2} {
   set changed [lsort -unique $changed]
   rip_up $changed
   global_route -end_incremental
-  lassign [route_changed $changed clock_trim_round$round $reports/clock_trim_drc_round$round.rpt] rerouted rewritten moved
+  lassign [route_changed $changed clock_trim_round$round $reports/clock_trim_drc_round$round.rpt] rerouted rewritten
   puts $trim_report "round $round: [llength $changed] nets routed again, no router markers"
-  puts $trim_report "round $round: $moved cells moved off router markers; beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
+  puts $trim_report "round $round: beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
   extract_to $build/clock_trim/round$round.spef
   set leaves [measure "round $round"]
 

@@ -202,16 +202,27 @@ proc wire_points {code} {
 }
 
 # Detailed route of the listed nets, whose wires were destroyed. Returns the
-# number of other nets routed again, which is zero unless a marker needed
-# a cell moved or a net routed again (see the passes below), the number of
-# other nets only written again with their rule on more paths, and the
-# number of cells moved off markers. The router does the latter to clock nets that it does not route,
-# so far on M1 and M2 only, where the clock rule keeps the default width.
+# number of other nets that the router routed again and the number whose
+# wire it only wrote again with the same points and vias (clock nets,
+# whose rule it writes on more paths).
 #
-# The router's first three iterations route only nets without wires, but
-# the later ones repair a marker by routing again every net in it that has
-# route guides. The guides of every other net are therefore held back during
-# the route and put back after it.
+# The router's first three iterations route only nets without wires; from
+# the fourth it repairs a marker by routing again every net in it that has
+# route guides, so nets beyond the list move where a new or moved cell's
+# pins leave a marker. Holding back the other nets' guides kept them in
+# place, but on release 1.1's first clock trim 90 markers then stayed where
+# they were (80 of them M2 shorts between a new delay cell's pin and a wire
+# that ran over it), and the router's stubborn-tiles iteration grew past
+# 40 GB on them. Holding back all guides but those of the nets within 1 um
+# of the new cells took the markers from 131 to 25 by the fourth iteration,
+# but one worker of the fifth then ran alone for over 17 minutes and the
+# trial was stopped. A second detailed route in the same session does not
+# read the design again (no DRT-0150, and its first iteration starts from
+# the last one's markers), so a wire destroyed or a cell moved between two
+# routes is not seen by the second: a marker cannot be mended by a further
+# pass. The route therefore runs once, with every guide, as in release 1.0;
+# the nets that it moves beyond the list are counted and written to the
+# stage's report, and any marker or net without wires fails the stage.
 #
 # On a routed block the router can stop in pin access with DRT-1231 on a pin
 # of a net that was not touched; that net joins the list, its wire goes, and
@@ -222,247 +233,51 @@ proc route_changed {nets stem drc_report} {
   foreach name $nets {
     dict set listed $name 1
   }
-  set original $listed
   set before [wire_codes $block]
 
-  # Guides held back
-  set held [eco_hold_guides $listed]
-
-  # A marker left after a pass moves the cell under it. The first clock
-  # trim of the mirrored floorplan left 90 markers after its first pass, 80
-  # of them M2 shorts on a pin of a new delay cell, and they stayed where
-  # they were, to the position, when a second pass let the router move
-  # every net within 5 um of them (29,086 nets) and a third every net. A
-  # short inside a cell that routing cannot clear was also the one marker
-  # of release 1.0's second routed pass, which moving the cell cured. So
-  # each further pass moves every standard cell under a marker that has a
-  # pin on one of the marker's nets to the nearest free spot (two sites
-  # clear, as new cells are placed), routes the nets of its pins again,
-  # and routes again whole the marker's other nets outside the list where
-  # no cell could be moved. Three passes at most; every pass ends at
-  # iteration 7. In release 1.1's first clock trim the router's ninth
-  # iteration (stubborn tiles) grew to 48 GB and was killed, and with an
-  # end iteration of 8, which the router counts from 0, it ran and grew
-  # again.
   set attempt 0
-  set pass 0
-  set moved {}
   while {1} {
-    incr pass
-    while {1} {
-      incr attempt
-      set log $::build/${stem}_attempt$attempt.log
-      set command [list detailed_route -droute_end_iter 7 -output_drc $drc_report -verbose 1]
-      if {![catch {tee -file $log $command} message]} {
-        break
-      }
-      set log_file [open $log]
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
-      close $log_file
-      if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 8} {
-        error "ECO: detailed route stopped with $message on attempt $attempt"
-      }
-      set more {}
-      foreach {match pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-        set inst [$block findInst $inst_name]
-        lappend more [[[$inst findITerm $term_name] getNet] getName]
-      }
-      puts "ECO: attempt $attempt stopped in pin access, ripping up $more"
-      eco_add_nets $more
+    incr attempt
+    set log $::build/${stem}_attempt$attempt.log
+    set command [list detailed_route -droute_end_iter 10 -output_drc $drc_report -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      break
     }
-
-    set markers {}
-    if {[file exists $drc_report]} {
-      set drc_file [open $drc_report]
-      set markers [eco_markers [read $drc_file]]
-      close $drc_file
+    set log_file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
+    close $log_file
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 8} {
+      error "ECO: detailed route stopped with $message on attempt $attempt"
     }
-    if {$pass >= 3 || [llength $markers] == 0} break
-
-    # Every guide back while the cells move, so that the incremental global
-    # route starts from the stage's own routes; held again after it
-    dict for {name guides} $held {
-      eco_restore_guides [$block findNet $name] $guides
+    set more {}
+    foreach {match pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set inst [$block findInst $inst_name]
+      lappend more [[[$inst findITerm $term_name] getNet] getName]
     }
-    set held [dict create]
-    global_route -start_incremental
-    lassign [eco_move_off_markers $markers $moved] cells nets others
-    lappend moved {*}$cells
-    set others [lmap name $others {expr {[dict exists $listed $name] ? [continue] : $name}}]
-    if {[llength $others] > 400} {
-      error "ECO: pass $pass left markers on [llength $others] nets outside the list with no cell to move"
-    }
-    puts "ECO: pass $pass left [llength $markers] markers; [llength $cells] cells moved, their [llength $nets] nets and [llength $others] other marker nets routed again"
-    foreach name [concat $nets $others] {
+    puts "ECO: attempt $attempt stopped in pin access, ripping up $more"
+    foreach name $more {
       dict set listed $name 1
     }
-    rip_up [lsort -unique [concat $nets $others]]
-    global_route -end_incremental
-    set held [eco_hold_guides $listed]
-  }
-  # Guides back
-  dict for {name guides} $held {
-    eco_restore_guides [$block findNet $name] $guides
+    rip_up $more
   }
 
   check_route $log $drc_report
 
-  # Nets beyond the stage's list, for the stage report: those routed again
-  # on purpose (nets of moved cells, marker nets without a cell to move,
-  # pins without access), and any other whose wire changed. Nets whose
-  # wire was only written again with the same points count apart.
-  set beyond [dict create]
-  foreach name [dict keys $listed] {
-    if {![dict exists $original $name]} {
-      dict set beyond $name 1
-    }
-  }
+  # Nets beyond the list whose wire changed
+  set rerouted 0
   set rewritten 0
   dict for {name code} [wire_codes $block] {
-    if {[dict exists $original $name] || [dict exists $beyond $name] || ![dict exists $before $name] || [dict get $before $name] eq $code} continue
+    if {[dict exists $listed $name] || ![dict exists $before $name] || [dict get $before $name] eq $code} continue
     if {[wire_points [dict get $before $name]] eq [wire_points $code]} {
       incr rewritten
     } else {
-      dict set beyond $name 1
+      incr rerouted
       puts "ECO: $name routed again outside the list"
     }
   }
-  set rerouted [dict size $beyond]
-  puts "ECO: $rerouted nets routed beyond the list, [llength $moved] cells moved off markers"
-  return [list $rerouted $rewritten [llength $moved]]
-}
-
-# Guides of every net outside the list, held back: a dict of net name to
-# guide records, with the nets' guides cleared
-proc eco_hold_guides {listed} {
-  set held [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $listed [$net getName]]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    if {[llength $guides]} {
-      dict set held [$net getName] $guides
-      $net clearGuides
-    }
-  }
-  return $held
-}
-
-# Markers of a router report: a list of {nets x y}, the marker's nets and
-# its centre in database units
-proc eco_markers {text} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set markers {}
-  foreach {match srcs x0 y0 x1 y1} [regexp -all -inline \
-      {srcs: ([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-    set nets {}
-    foreach {net_match name} [regexp -all -inline {net:(\S+)} $srcs] {
-      if {$name ni {VDD VSS}} {
-        lappend nets $name
-      }
-    }
-    lappend markers [list $nets [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]]
-  }
-  if {[llength $markers] != [regexp -all -line {^violation type:} $text]} {
-    error "ECO: [regexp -all -line {^violation type:} $text] markers in the router's report, [llength $markers] read"
-  }
-  return $markers
-}
-
-# Moves each standard cell under a marker that has a pin on one of the
-# marker's nets to the nearest free spot other than its own. Cells in
-# done are not moved again. Returns the moved cells' names, the nets of
-# their pins, and the nets of markers under which no cell moved.
-proc eco_move_off_markers {markers done} {
-  set block [ord::get_db_block]
-  eco_rows
-  set by_row [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend by_row [[$inst getBBox] yMin] $inst
-  }
-  set cells {}
-  set nets {}
-  set others {}
-  foreach marker $markers {
-    lassign $marker names x y
-    set moved_here 0
-    dict for {row_y insts} $by_row {
-      if {$y < $row_y || $y > $row_y + 270} continue
-      foreach inst $insts {
-        set box [$inst getBBox]
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-        if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-        set pins {}
-        set on_marker 0
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          lappend pins [$net getName]
-          if {[$net getName] in $names} {
-            set on_marker 1
-          }
-        }
-        if {!$on_marker} continue
-        if {[$inst getName] in $cells || [$inst getName] in $done} {
-          set moved_here 1
-          continue
-        }
-        if {[eco_move_cell $inst]} {
-          lappend cells [$inst getName]
-          lappend nets {*}$pins
-          set moved_here 1
-        }
-      }
-    }
-    if {!$moved_here} {
-      lappend others {*}$names
-    }
-  }
-  return [list $cells [lsort -unique $nets] [lsort -unique $others]]
-}
-
-# Moves inst to the nearest free spot, two sites clear of its neighbours,
-# that is not its own. Returns 0, with the cell where it was, if none is
-# within 6 um.
-proc eco_move_cell {inst} {
-  set box [$inst getBBox]
-  set width [$box getDX]
-  set own [list [$box xMin] [$box xMax]]
-  set spot [find_gap [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width 6000]
-  if {$spot eq ""} {
-    return 0
-  }
-  set index [lsearch -exact $::eco_taken([$box yMin]) $own]
-  if {$index >= 0} {
-    set ::eco_taken([$box yMin]) [lreplace $::eco_taken([$box yMin]) $index $index]
-  }
-  lassign $spot gap_x gap_y orient
-  puts "ECO: [$inst getName] moves from ([$box xMin] [$box yMin]) to ($gap_x $gap_y)"
-  $inst setOrient $orient
-  $inst setLocation $gap_x $gap_y
-  lappend ::eco_taken($gap_y) [list $gap_x [expr {$gap_x + $width}]]
-  set ::eco_taken($gap_y) [lsort -integer -index 0 $::eco_taken($gap_y)]
-  return 1
-}
-
-# Nets that join the list of route_changed: guides back, wires destroyed
-proc eco_add_nets {names} {
-  upvar listed listed held held
-  set block [ord::get_db_block]
-  foreach name $names {
-    dict set listed $name 1
-    if {[dict exists $held $name]} {
-      eco_restore_guides [$block findNet $name] [dict get $held $name]
-      dict unset held $name
-    }
-  }
-  rip_up $names
+  puts "ECO: [dict size $listed] nets listed; beyond them $rerouted routed again, $rewritten written again"
+  return [list $rerouted $rewritten]
 }
 
 # The router's own counts after an ECO route: the violations after its last
@@ -497,19 +312,6 @@ proc check_route {log drc_report} {
   }
   if {[llength $unrouted]} {
     error "ECO: [llength $unrouted] nets without wires after the route: [lrange $unrouted 0 9]"
-  }
-}
-
-# Saved guides back on a net. A new guide goes to the head of the net's
-# list, so they are created in reverse to keep their order.
-proc eco_restore_guides {net guides} {
-  foreach guide [lreverse $guides] {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-    set box [odb::new_Rect $x0 $y0 $x1 $y1]
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    odb::delete_Rect $box
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $to_term
   }
 }
 

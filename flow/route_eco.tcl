@@ -108,8 +108,8 @@ if {[llength $names]} {
   set names [lsort -unique $names]
   rip_up $names
   global_route -end_incremental
-  lassign [route_changed $names route_eco $reports/route_eco_drc.rpt] rerouted rewritten moved
-  puts "route ECO: $moved cells moved off router markers; beyond the marked nets, $rerouted nets routed again and $rewritten written again with their rule"
+  lassign [route_changed $names route_eco $reports/route_eco_drc.rpt] rerouted rewritten
+  puts "route ECO: beyond the marked nets, $rerouted nets routed again and $rewritten written again with their rule"
 } else {
   close [open $reports/route_eco_drc.rpt w]
 }

@@ -116,9 +116,9 @@ proc eco_round {round} {
   # Route the changed nets only
   rip_up $changed
   global_route -end_incremental
-  lassign [route_changed $changed timing_eco_round$round $reports/timing_eco_drc_round$round.rpt] rerouted rewritten moved
+  lassign [route_changed $changed timing_eco_round$round $reports/timing_eco_drc_round$round.rpt] rerouted rewritten
   puts $report "round $round: no router markers, [check_antennas] antenna nets"
-  puts $report "round $round: $moved cells moved off router markers; beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
+  puts $report "round $round: beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
 
   extract_to $build/timing_eco/round$round.spef
   slack_line "after round $round"
