@@ -118,6 +118,15 @@ proc pad_input {inst input master name} {
   return [list [$upstream getName] [$net getName]]
 }
 
+# Early and late delay in ps of one delay cell on the clock, from its input
+# to its output, on the parasitics read last
+proc pad_delay {inst} {
+  set name [$inst getName]
+  lassign [clock_arrivals $name/A] clock in_early in_late
+  lassign [clock_arrivals $name/Y] clock out_early out_late
+  return [list [expr {$out_early - $in_early}] [expr {$out_late - $in_late}]]
+}
+
 # Early and late arrival of the clock pins that one leaf driver feeds, on
 # the parasitics read last
 proc leaf_timing {inst} {
@@ -200,7 +209,7 @@ file mkdir $build/clock_trim
 extract_to $build/clock_trim/before.spef
 set leaves [measure before]
 
-foreach round {1 2} {
+foreach round {1 2 3} {
   global_route -start_incremental
   set changed {}
   set pads 0
@@ -253,12 +262,12 @@ foreach round {1 2} {
       set driver [[$input_net getFirstOutput] getInst]
       set target $inst
       set current 0
+      set current_early 0
       set master [[ord::get_db] findMaster [resized_master [[$inst getMaster] getName] 1]]
       if {[string match clock_trim_* [$driver getName]] || [string match clock_pad_* [$driver getName]]} {
         set target $driver
         set over [expr {$late - $window_high + 6}]
-        set index [expr {[lsearch $pad_cells [[$driver getMaster] getName]] - 1}]
-        set current [expr {$index < 0 ? [lindex $pad_cells 0] : [lindex $pad_cells $index]}]
+        lassign [pad_delay $driver] current_early current
         set faster BUFx4_ASAP7_75t_L
         foreach {delay name} $pad_cells {
           if {$delay <= $current - $over} {
@@ -267,9 +276,13 @@ foreach round {1 2} {
         }
         set master [[ord::get_db] findMaster $faster]
       }
-      # A delay cell that the early end can spare goes altogether.
+      # A delay cell that the early end can spare goes altogether. Its own
+      # delay is measured: the table's means read 23 ps for a BUFx2 that
+      # took 35 ps from the early end of the read skid's gate, which then
+      # ended at 262.3 ps, below the window, in the first trim of the
+      # mirrored floorplan.
       if {$target ne $inst && [llength [[[$target findITerm Y] getNet] getITerms]] == 2
-          && $early - $early_share * $current >= $window_low} {
+          && $early - $current_early >= $window_low} {
         set upstream [[$target findITerm A] getNet]
         set output [[$target findITerm Y] getNet]
         set leaf_input [$inst findITerm [input_of $inst]]

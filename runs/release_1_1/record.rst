@@ -122,19 +122,53 @@ tree-stage delay cell the trim removed. Aiming 5 ps inside each end of the
 window, the first round put 631 delay cells in front of early leaves (1.0,
 aiming 2 ps inside: 325), sized 8 leaf drivers up and slowed 8 in place.
 
-Its route, with every other net's guides held back, did not finish. The
-router's violations went 637, 184, 174, 131, 108, 98, 90, 90 over the first
-eight iterations, and in the ninth (stubborn tiles) the router grew to 48 GB
-and the kernel killed it (``Out of memory: Killed process ... openroad.bin
-... anon-rss:48035284kB``). In release 1.0 the same stage's routes, with
-every guide, peaked at about 20 GB and ended with no marker. The 90 markers
-lie where new delay cells meet wires that the route was not allowed to move.
-The first pass was then given an end iteration of 8 and the stage run again.
-It repeated the same counts (637 to 90) and then ran the ninth iteration as
-well, since the router counts iterations from 0, and grew to 41 GB within
-five minutes of it, when the run was stopped. The first pass now ends at
-iteration 7, and the widened passes, which have not run, take over from
-there.
+The route of that round was tried four ways on this database (14 threads
+unless noted). Violations are the router's counts after each iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Violations by iteration
+     - Outcome
+   * - Every other net's guides held back, end iteration 10
+     - 637, 184, 174, 131, 108, 98, 90, 90
+     - killed by the kernel at 48 GB in the ninth iteration (stubborn tiles)
+   * - The same, end iteration 8
+     - the same counts
+     - stopped at 41 GB in the ninth iteration
+   * - The same, end iteration 7, then two further routes in the same
+       session: nets within 5 um of a marker given back their guides
+       (29,086 nets), then every net; in a second run, the cells under the
+       markers moved (69) and the other marker nets routed again whole
+     - 90 after the first route; 90 after each further route, 87 to 90 of
+       them at the same positions; 96 after the moves
+     - stage failed on its marker check
+   * - Guides held back except for the nets with a guide within 1 um of a
+       new delay cell (34,526 nets free, 41,246 held), trial session
+     - 725, 183, 180, 25, then one worker of the fifth iteration ran alone
+       for over 17 minutes
+     - stopped
+
+Of the 90 markers, 75 were shorts (M2 mostly), 9 end-of-line keep-outs,
+3 metal spacings, 2 cut shorts and 1 end-of-line spacing; 80 named a new
+delay cell's net. The one inspected in the placed database
+(``clock_trim_pad_339``, a BUFx2 two sites from the cell on its right) is an M2
+short on the cell's output pin with a 44-pin signal net, two of whose pins
+lie on the cells beside it and above it.
+
+The further routes could not have mended anything. A second
+``detailed_route`` in the same session does not read the design again: its
+log has no DRT-0150 (Reading design), and its first iteration starts from
+the previous route's markers (``Completing 10% with 90 violations``). Wires
+destroyed and cells moved between two routes are therefore not seen by the
+second, and the moved cells' shorts stayed at the cells' old positions. A
+further pass in the same session is no repair, so the ECO routes now run
+the router once, with every guide, as in release 1.0, and count the nets
+that it moves beyond their list.
+
+That route is running at the time of this record: 854, 221, 200, 38, 27,
+with the fourth iteration's last worker alone for about 18 minutes.
 
 ECO routes
 ----------
@@ -166,30 +200,34 @@ The first three iterations route only nets without wires; from the fourth
 the router repairs a marker by routing again every net in it that has
 guides. Release 1.0's 884 split into 543 nets routed again (25 of them clock
 nets) and 341 whose wire data was rewritten with the same points and vias
-(clock nets whose rule the router writes on more paths). The ECO routes now
-hold back the guides of every net outside their list, and a net without
-guides is never routed again. On the trial that route ended with one short
-between a new buffer's net and a net outside the list (M2, at 66.88,
-180.58 um), which the old route had cleared by routing the other net again.
-Routing that net again as well, whole, left the short in place after the
-second pass (50 min at 8 threads). The route therefore widens step by step:
-the second pass lets the router move every net within 5 um of a remaining
-marker, the third every net, and the nets moved are counted in the stage's
-report. Each ECO route ends with the router's own violation count, its
-marker report and a count of nets without wires, and fails the stage on any
-of them. That check failed, as it must, on the trial's database with one
-unlisted net's wire destroyed, on the short above, and on a log without a
-violation count. The widened passes had not run at the time of this record.
+(clock nets whose rule the router writes on more paths).
+
+Holding back the guides of every net outside the list stops that, and with
+it the router's only way to clear a marker that a new cell's pins leave
+against a wire that runs over them: on the trial one short stayed, and on
+the first clock trim of this build 90 (Clock trim, above). The repair of
+other nets is therefore where the markers are, at the new cells' pins, and
+the route keeps every guide. What the stage can do is make the rerouting
+visible and stop on any defect: each ECO route compares every net's wire
+before and after and reports the nets routed again beyond its list and
+those only written again, and it ends with the router's own violation
+count, its marker report and a count of nets without wires, and fails the
+stage on any of them. That check failed, as it must, on the trial's
+database with one unlisted net's wire destroyed, on the short above, and on
+a log without a violation count. Fewer new cells in crowded rows would mean
+fewer such markers; the placement of delay cells (two sites clear of their
+neighbours, nearest free spot within 12 um) is unchanged from release 1.0.
 
 What was not run
 ----------------
 
-The clock trim did not complete, so the timing ECO, the final stage, the
-project's own checks on the final database, the final clock report, the
-hand-off views (LEF, Liberty, SDC, pin table and insertion report of 1.1),
-the mirror check on the final abstract and the sign-off run did not run on
-this build. The figures above are those of the stages that ran: no
-insertion window, skew, WNS or hold at sign-off, IR drop, DRC, routing check,
-hold-buffer share, SLVT share or power exists yet for release 1.1, so the
-before-and-after table against release 1.0 is not written. The full build
-from a clean checkout (``make signoff``) has not been run.
+The clock trim did not complete in this record, so the timing ECO, the
+final stage, the project's own checks on the final database, the final
+clock report, the hand-off views (LEF, Liberty, SDC, pin table and
+insertion report of 1.1), the mirror check on the final abstract and the
+sign-off run did not run on this build. The figures above are those of the
+stages that ran: no insertion window, skew, WNS or hold at sign-off, IR
+drop, DRC, routing check, hold-buffer share, SLVT share or power exists yet
+for release 1.1, so the before-and-after table against release 1.0 is not
+written. The full build from a clean checkout (``make signoff``) has not
+been run.

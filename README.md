@@ -40,10 +40,10 @@ tile may place the block in R0, MX, MY or R180:
   runs/).
 - The clock rule's spacing on M6 and M7 is the 72 nm that the technology
   LEF asks beside its 3x-wide wires.
-- The ECO stages hold back every other net's guides, so the router routes
-  only the nets that they change, and each ECO route fails on any router
-  violation, marker or net without wires. The route repair stage and its
-  list of nets are gone.
+- Each ECO route reports the nets that the router moved beyond its list
+  and fails on any router violation, marker or net without wires. The
+  route repair stage and its list of nets are gone. The router still
+  moves other nets to clear markers at new cells (Known limitations).
 - `make signoff` is the whole build at the release thread count (14).
 
 The table below gives release 1.0's figures. Release 1.1's build has
@@ -51,8 +51,9 @@ reached the clock trim: the floorplan, placement (+14.3 ps setup with ideal
 clocks), clock tree, global route (no overflow) and detailed route (no
 router marker, no antenna violation) ran on the new floorplan, and the mirror
 check passes in all four orientations on an abstract of its pins and power
-grid. The clock trim's first route, with the new ECO route, ran out of
-memory. There is no final database, sign-off run or hand-off view of 1.1
+grid. The clock trim's route did not end clean with the other nets' guides
+held back (90 fixed markers), and its run with every guide had not ended
+when this was written. There is no final database, sign-off run or hand-off view of 1.1
 yet, and the committed views under handoff/ are release 1.0's (Release 1.1
 build, and Floorplan and pin study, under runs/).
 
@@ -174,19 +175,18 @@ checkout sits on a small disk.
   route (884 in the timing ECO); its route repair stage routed the nets
   that sign-off named again. Main removes all three at their cause for
   release 1.1.
-- Main (release 1.1): when the first pass of an ECO route leaves a
-  marker, a second pass lets the router move the nets within 5 um of it and
-  a third every net, and the nets that they route again are counted in the
-  stage report. On a trial ECO of 28 nets the first pass left one short
-  against a net outside the list, and routing that net again as well left
-  the short in place (Release 1.1 build, ECO routes). On the first clock
-  trim of release 1.1 the first pass left 90 markers after eight
-  iterations, and in the ninth the router grew to 48 GB and was killed. An
-  end iteration of 8 ran that ninth iteration too (about 41 GB when the run
-  was stopped), so the first pass now ends at iteration 7. The widened
-  passes have not run yet. Opens are checked by the
-  router's own connectivity check on the nets that it routed and by a
-  count of nets without wires; there is no geometric open check of the
+- Main (release 1.1): the ECO routes still let the router move nets beyond
+  their list where a new or moved cell leaves a marker. The cause was found
+  (from its fourth iteration the router repairs a marker by routing again
+  every net in it that has guides), but holding the other nets' guides
+  back left 90 markers that no later route could clear on the first clock
+  trim of release 1.1, and a second detailed route in one session does
+  not read the design again, so it cannot mend them (Release 1.1 build,
+  Clock trim and ECO routes). Each ECO route therefore runs once with
+  every guide, reports the nets that it moved beyond its list, and fails
+  the stage on any router violation, marker or net without wires. Opens
+  are checked by the router's own connectivity check on the nets that it
+  routed and by that count; there is no geometric open check of the
   project's own. The router rewrites the wire data of some clock nets that
   it does not route (342 in a trial), with the same points and vias; the
   stage counts them apart and the cause is not known.
