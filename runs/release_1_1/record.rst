@@ -167,8 +167,50 @@ further pass in the same session is no repair, so the ECO routes now run
 the router once, with every guide, as in release 1.0, and count the nets
 that it moves beyond their list.
 
-That route is running at the time of this record: 854, 221, 200, 38, 27,
-with the fourth iteration's last worker alone for about 18 minutes.
+With every guide the first round's route (1,275 nets listed) ended clean:
+854, 221, 200, 38, 27, 27, 1, 0 over eight iterations in 57 minutes, of
+which the fifth and sixth iterations ran on one worker alone for 17.7 and
+17.3 minutes (CPU time equal to elapsed time). Beyond its list it routed 224
+nets again and wrote 1,709 again with the same points and vias. The second
+round's route (107 nets) went 108, 4, 4, 0, with 4 nets routed again beyond
+the list. The rounds measured, on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - ``core_clk`` early
+     - ``core_clk`` late
+     - Skew
+     - Leaf drivers outside 270 to 350 ps
+   * - Round 1 (631 delay cells, 8 sized up, 8 slowed)
+     - 268.7 to 318.0
+     - 316.2 to 372.0
+     - 103.3
+     - 14
+   * - Round 2 (33 delay cells, 29 sized up or removed)
+     - 262.3 to 298.7
+     - 311.5 to 350.6
+     - 88.2
+     - 3
+
+The latest leaf after round 1 (``u_fetch.u_r_skid.g_slice[14].u_gate0.u_icg``,
+372.0 ps) had its delay cell 7 um away, the nearest free spot. In round 2
+the earliest leaf came from the removal of a tree-stage delay cell in front
+of the read skid's gate ``u_fetch.u_r_skid.g_slice[7].u_gate1.u_icg`` (late
+346.8 ps): the trim judged the removal by the table's mean delay of a BUFx2
+(23 ps), the cell took 35 ps from the early end, and the gate ended at
+262.3 ps. The trim now times each delay cell that it may remove (clock
+arrival at its output less that at its input) and removes it only if the
+early end stays in the window; otherwise a faster cell takes its place.
+A third round runs if a leaf is still outside the aim. The stage was run
+again with both changes; its figures are not in this record.
+
+The timing ECO that followed the two-round trim, on the database with the
+three leaves outside, was stopped in its first route: its hold repair found
+1,298 endpoints and stopped at its limit of 1% of the cells in buffers
+(RSZ-0060, 827 hold buffers), and 1,669 nets were to be routed. No figure
+of it is used.
 
 ECO routes
 ----------
@@ -221,8 +263,8 @@ neighbours, nearest free spot within 12 um) is unchanged from release 1.0.
 What was not run
 ----------------
 
-The clock trim did not complete in this record, so the timing ECO, the
-final stage, the project's own checks on the final database, the final
+The clock trim with the measured delay-cell removal had not completed in
+this record, so the timing ECO, the final stage, the project's own checks on the final database, the final
 clock report, the hand-off views (LEF, Liberty, SDC, pin table and
 insertion report of 1.1), the mirror check on the final abstract and the
 sign-off run did not run on this build. The figures above are those of the
