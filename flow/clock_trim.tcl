@@ -281,8 +281,14 @@ foreach round {1 2 3} {
       # took 35 ps from the early end of the read skid's gate, which then
       # ended at 262.3 ps, below the window, in the first trim of the
       # mirrored floorplan.
-      if {$target ne $inst && [llength [[[$target findITerm Y] getNet] getITerms]] == 2
-          && $early - $current_early >= $window_low} {
+      # A delay cell that is already the fastest goes too if the early end
+      # stays in the window, though inside the 5 ps kept; else the leaf
+      # driver goes one size up. In the second trim of the mirrored
+      # floorplan six leaves behind a BUFx4 of the tree stage stayed up to
+      # 354.3 ps late for want of a faster cell.
+      set alone [expr {$target ne $inst && [llength [[[$target findITerm Y] getNet] getITerms]] == 2}]
+      if {$alone && ($early - $current_early >= $window_low
+                     || ($master eq [$target getMaster] && $early - $current_early >= 270.0))} {
         set upstream [[$target findITerm A] getNet]
         set output [[$target findITerm Y] getNet]
         set leaf_input [$inst findITerm [input_of $inst]]
@@ -294,6 +300,10 @@ foreach round {1 2 3} {
         lappend changed [$upstream getName]
         incr resized
         continue
+      }
+      if {$target ne $inst && $master eq [$target getMaster]} {
+        set target $inst
+        set master [[ord::get_db] findMaster [resized_master [[$inst getMaster] getName] 1]]
       }
       if {$master ne [$target getMaster] && [fits_in_place $target $master]} {
         puts $trim_report [format "round %d: %s late %.1f, %s to %s" $round [$inst getName] $late [$target getName] [$master getName]]

@@ -203,8 +203,27 @@ of the read skid's gate ``u_fetch.u_r_skid.g_slice[7].u_gate1.u_icg`` (late
 262.3 ps. The trim now times each delay cell that it may remove (clock
 arrival at its output less that at its input) and removes it only if the
 early end stays in the window; otherwise a faster cell takes its place.
-A third round runs if a leaf is still outside the aim. The stage was run
-again with both changes; its figures are not in this record.
+A third round runs if a leaf is still outside the aim.
+
+The stage was run again with both changes. Its first round repeated the
+first (route 854, 221, 200, 34, 23, 23, 1, 1, 0; 302 nets routed again
+beyond the list, 1,708 written again; after it 268.7 to 317.8 early, 316.2
+to 372.2 late, 15 leaves outside). In its second round seven late leaves
+sat behind a delay cell with no faster one (a BUFx4 of the tree stage, or
+a BUFx2 whose removal would have taken the early end below the aim); four
+of them were over 350 ps (up to 354.3 ps) and were left as they were. The
+trim now removes such a cell if the early end stays at or above 270 ps,
+inside the window though inside the 5 ps kept, and otherwise sizes the
+leaf driver up. That run was stopped in its second round's route, and the
+stage has to run again.
+
+The second and third rounds route in the same session as the first, and a
+second ``detailed_route`` in one session works on the router's own copy of
+the design (above). A net whose cell was resized or moved in a later round
+could keep a stale wire that the router's counts and the check for nets
+without wires do not see; sign-off's LVS is the check that would. Running
+each round's route in a session of its own would remove the doubt and has
+not been done.
 
 The timing ECO that followed the two-round trim, on the database with the
 three leaves outside, was stopped in its first route: its hold repair found
