@@ -205,8 +205,8 @@ arrival at its output less that at its input) and removes it only if the
 early end stays in the window; otherwise a faster cell takes its place.
 A third round runs if a leaf is still outside the aim.
 
-The stage was run again with both changes. Its first round repeated the
-first (route 854, 221, 200, 34, 23, 23, 1, 1, 0; 302 nets routed again
+The stage was run again with both changes. Its first round went as the
+first (route 847, 221, 200, 34, 23, 23, 1, 1, 0; 302 nets routed again
 beyond the list, 1,708 written again; after it 268.7 to 317.8 early, 316.2
 to 372.2 late, 15 leaves outside). In its second round seven late leaves
 sat behind a delay cell with no faster one (a BUFx4 of the tree stage, or

@@ -15,7 +15,7 @@ ORFS synthesis and the project's own Tcl stages.
 | Release | Commit | Rebuild | State |
 |---|---|---|---|
 | 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
-| 1.1 | not yet released | `make signoff` on main | in preparation: built to the detailed route, not signed off |
+| 1.1 | not yet released | `make signoff` on main | in preparation: built to the clock trim, not signed off |
 
 Release 1.0 is the signed-off block: `signoff run signoff/jocote_nce.toml
 --release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna,
@@ -52,8 +52,10 @@ clocks), clock tree, global route (no overflow) and detailed route (no
 router marker, no antenna violation) ran on the new floorplan, and the mirror
 check passes in all four orientations on an abstract of its pins and power
 grid. The clock trim's route did not end clean with the other nets' guides
-held back (90 fixed markers), and its run with every guide had not ended
-when this was written. There is no final database, sign-off run or hand-off view of 1.1
+held back (90 fixed markers); with every guide it routes clean, and its
+rounds took the window from 324 leaves outside to 14 and then 3, with one
+removal undershooting the early end, which the trim now times. The trim
+has to run again with that change. There is no final database, sign-off run or hand-off view of 1.1
 yet, and the committed views under handoff/ are release 1.0's (Release 1.1
 build, and Floorplan and pin study, under runs/).
 
@@ -184,7 +186,10 @@ checkout sits on a small disk.
   not read the design again, so it cannot mend them (Release 1.1 build,
   Clock trim and ECO routes). Each ECO route therefore runs once with
   every guide, reports the nets that it moved beyond its list, and fails
-  the stage on any router violation, marker or net without wires. Opens
+  the stage on any router violation, marker or net without wires. The
+  clock trim's and the timing ECO's later rounds route in the same session
+  as their first, so a stale wire there would be seen only by sign-off's
+  LVS; running each round in a session of its own has not been done. Opens
   are checked by the router's own connectivity check on the nets that it
   routed and by that count; there is no geometric open check of the
   project's own. The router rewrites the wire data of some clock nets that
