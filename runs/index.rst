@@ -279,3 +279,21 @@ each run that decided something is in the file named in the last column.
      - 0 router markers
      - 25,744
      - release_1_1/record.rst
+   * - Release 1.1 build, clock trim with every other net's guides held back
+     - clock trim round 1, route stopped with 90 router markers
+     - 
+     - 
+     - 
+     - 
+     - 90 router markers
+     - 
+     - release_1_1/record.rst
+   * - Release 1.1 build, clock trim with every guide
+     - clock trim rounds 1 and 2 (core_clk 3 leaf drivers outside the window)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+     - release_1_1/record.rst
