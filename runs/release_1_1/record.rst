@@ -214,8 +214,21 @@ a BUFx2 whose removal would have taken the early end below the aim); four
 of them were over 350 ps (up to 354.3 ps) and were left as they were. The
 trim now removes such a cell if the early end stays at or above 270 ps,
 inside the window though inside the 5 ps kept, and otherwise sizes the
-leaf driver up. That run was stopped in its second round's route, and the
-stage has to run again.
+leaf driver up.
+
+That run's second round (measured removal, without the fallback above)
+ended at 268.2 to 308.2 early and 316.7 to 360.7 late, skew 92.5 ps, with
+11 leaf drivers outside the window, which is worse than after its first
+round on the late side. Swapping a delay cell for a BUFx4 did not make a
+leaf earlier: the three drive leaves of the drain and command table that
+were swapped in place went from 345.5 to 346.0 ps to 348.5 to 348.9 ps,
+and a swap that also moved the cell to free space took the read skid's
+gate ``u_fetch.u_r_skid.g_slice[15].u_gate1.u_icg`` from 352.1 to 360.7 ps.
+The first round's delay cells are chosen by the table's mean delays, and
+many leaves end above 345 ps on the late side. The next trim should keep
+more room on the late side when it picks a delay cell, take out the swap
+for a BUFx4, and not move delay cells further from their leaves. The run
+was stopped in its third round, and the stage has to run again.
 
 The second and third rounds route in the same session as the first, and a
 second ``detailed_route`` in one session works on the router's own copy of
