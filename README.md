@@ -56,7 +56,7 @@ held back (90 fixed markers); with every guide it routes clean, and its
 rounds took the window from 324 leaves outside to 14, but its late-leaf
 repairs (a removal that undershot the early end, swaps for a BUFx4 that
 made leaves later) left 3 and then 11 outside. The trim's late-leaf rules
-are being reworked and the stage has to run again. There is no final database, sign-off run or hand-off view of 1.1
+need rework, and the stage has to run again. There is no final database, sign-off run or hand-off view of 1.1
 yet, and the committed views under handoff/ are release 1.0's (Release 1.1
 build, and Floorplan and pin study, under runs/).
 
