@@ -46,19 +46,19 @@ tile may place the block in R0, MX, MY or R180:
   moves other nets to clear markers at new cells (Known limitations).
 - `make signoff` is the whole build at the release thread count (14).
 
-The table below gives release 1.0's figures. Release 1.1's build has
-reached the clock trim: the floorplan, placement (+14.3 ps setup with ideal
-clocks), clock tree, global route (no overflow) and detailed route (no
-router marker, no antenna violation) ran on the new floorplan, and the mirror
-check passes in all four orientations on an abstract of its pins and power
-grid. The clock trim's route did not end clean with the other nets' guides
-held back (90 fixed markers); with every guide it routes clean, and its
-rounds took the window from 324 leaves outside to 14, but its late-leaf
-repairs (a removal that undershot the early end, swaps for a BUFx4 that
-made leaves later) left 3 and then 11 outside. The trim's late-leaf rules
-need rework, and the stage has to run again. There is no final database, sign-off run or hand-off view of 1.1
-yet, and the committed views under handoff/ are release 1.0's (Release 1.1
-build, and Floorplan and pin study, under runs/).
+The table below gives release 1.0's figures. Release 1.1's build has reached
+the clock trim: the floorplan, placement (+14.3 ps setup with ideal clocks),
+clock tree, global route (no overflow) and detailed route (no router marker,
+no antenna violation) ran on the new floorplan, and the mirror check passes
+in all four orientations on an abstract of its pins and power grid. The
+clock trim's route did not end clean with the other nets' guides held back
+(90 fixed markers); with every guide it routes clean, and its rounds took
+the window from 324 leaves outside to 14, but its late-leaf repairs (a
+removal that undershot the early end, swaps for a BUFx4 that made leaves
+later) left 3 and then 11 outside. The trim's late-leaf rules need rework,
+and the stage has to run again. There is no final database, sign-off run or
+hand-off view of 1.1 yet, and the committed views under handoff/ are release
+1.0's (Release 1.1 build, and Floorplan and pin study, under runs/).
 
 ## Targets and results of release 1.0
 
