@@ -256,39 +256,22 @@ foreach round {1 2 3} {
     set late [expr {$late + $root($clock)}]
     if {$late > $window_high} {
       # A delay cell in front of the leaf, of the tree stage or an earlier
-      # round, is removed or swapped for a faster one, or else the leaf
-      # driver goes one size up.
+      # round, is removed if the early end stays in the window, or else the
+      # leaf driver goes one size up. The cell's own delay is measured: the
+      # table's means read 23 ps for a BUFx2 that took 35 ps from the early
+      # end of the read skid's gate, which then ended at 262.3 ps, below the
+      # window, in the first trim of the mirrored floorplan. A swap for a
+      # BUFx4 made no leaf earlier there: three swapped in place went from
+      # 345.5-346.0 to 348.5-348.9 ps, and one also moved to free space from
+      # 352.1 to 360.7 ps.
       set input_net [[$inst findITerm [input_of $inst]] getNet]
       set driver [[$input_net getFirstOutput] getInst]
       set target $inst
-      set current 0
-      set current_early 0
       set master [[ord::get_db] findMaster [resized_master [[$inst getMaster] getName] 1]]
-      if {[string match clock_trim_* [$driver getName]] || [string match clock_pad_* [$driver getName]]} {
+      if {([string match clock_trim_* [$driver getName]] || [string match clock_pad_* [$driver getName]])
+          && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2
+          && $early - [lindex [pad_delay $driver] 0] >= 270.0} {
         set target $driver
-        set over [expr {$late - $window_high + 6}]
-        lassign [pad_delay $driver] current_early current
-        set faster BUFx4_ASAP7_75t_L
-        foreach {delay name} $pad_cells {
-          if {$delay <= $current - $over} {
-            set faster $name
-          }
-        }
-        set master [[ord::get_db] findMaster $faster]
-      }
-      # A delay cell that the early end can spare goes altogether. Its own
-      # delay is measured: the table's means read 23 ps for a BUFx2 that
-      # took 35 ps from the early end of the read skid's gate, which then
-      # ended at 262.3 ps, below the window, in the first trim of the
-      # mirrored floorplan.
-      # A delay cell that is already the fastest goes too if the early end
-      # stays in the window, though inside the 5 ps kept; else the leaf
-      # driver goes one size up. In the second trim of the mirrored
-      # floorplan six leaves behind a BUFx4 of the tree stage stayed up to
-      # 354.3 ps late for want of a faster cell.
-      set alone [expr {$target ne $inst && [llength [[[$target findITerm Y] getNet] getITerms]] == 2}]
-      if {$alone && ($early - $current_early >= $window_low
-                     || ($master eq [$target getMaster] && $early - $current_early >= 270.0))} {
         set upstream [[$target findITerm A] getNet]
         set output [[$target findITerm Y] getNet]
         set leaf_input [$inst findITerm [input_of $inst]]
@@ -300,10 +283,6 @@ foreach round {1 2 3} {
         lappend changed [$upstream getName]
         incr resized
         continue
-      }
-      if {$target ne $inst && $master eq [$target getMaster]} {
-        set target $inst
-        set master [[ord::get_db] findMaster [resized_master [[$inst getMaster] getName] 1]]
       }
       if {$master ne [$target getMaster] && [fits_in_place $target $master]} {
         puts $trim_report [format "round %d: %s late %.1f, %s to %s" $round [$inst getName] $late [$target getName] [$master getName]]

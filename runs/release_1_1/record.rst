@@ -211,12 +211,9 @@ beyond the list, 1,708 written again; after it 268.7 to 317.8 early, 316.2
 to 372.2 late, 15 leaves outside). In its second round seven late leaves
 sat behind a delay cell with no faster one (a BUFx4 of the tree stage, or
 a BUFx2 whose removal would have taken the early end below the aim); four
-of them were over 350 ps (up to 354.3 ps) and were left as they were. The
-trim now removes such a cell if the early end stays at or above 270 ps,
-inside the window though inside the 5 ps kept, and otherwise sizes the
-leaf driver up.
+of them were over 350 ps (up to 354.3 ps) and were left as they were.
 
-That run's second round (measured removal, without the fallback above)
+That run's second round (measured removal)
 ended at 268.2 to 308.2 early and 316.7 to 360.7 late, skew 92.5 ps, with
 11 leaf drivers outside the window, which is worse than after its first
 round on the late side. Swapping a delay cell for a BUFx4 did not make a
@@ -224,11 +221,13 @@ leaf earlier: the three drive leaves of the drain and command table that
 were swapped in place went from 345.5 to 346.0 ps to 348.5 to 348.9 ps,
 and a swap that also moved the cell to free space took the read skid's
 gate ``u_fetch.u_r_skid.g_slice[15].u_gate1.u_icg`` from 352.1 to 360.7 ps.
-The first round's delay cells are chosen by the table's mean delays, and
-many leaves end above 345 ps on the late side. The next trim should keep
-more room on the late side when it picks a delay cell, take out the swap
-for a BUFx4, and not move delay cells further from their leaves. The run
-was stopped in its third round, and the stage has to run again.
+The swap for a BUFx4 is now taken out: a late leaf loses its delay cell
+if the measured delay leaves the early end at or above 270 ps, and its
+driver is sized up otherwise, so no delay cell is moved further from its
+leaf. The first round's delay cells are still chosen by the table's mean
+delays, and many leaves end above 345 ps on the late side; keeping more
+room there when a delay cell is picked has not been tried. The run was
+stopped in its third round, and the stage has to run again.
 
 The second and third rounds route in the same session as the first, and a
 second ``detailed_route`` in one session works on the router's own copy of

@@ -55,8 +55,8 @@ clock trim's route did not end clean with the other nets' guides held back
 (90 fixed markers); with every guide it routes clean, and its rounds took
 the window from 324 leaves outside to 14, but its late-leaf repairs (a
 removal that undershot the early end, swaps for a BUFx4 that made leaves
-later) left 3 and then 11 outside. The trim's late-leaf rules need rework,
-and the stage has to run again. There is no final database, sign-off run or
+later) left 3 and then 11 outside. The trim now times each delay cell and
+no longer swaps one for a BUFx4; the stage has to run again. There is no final database, sign-off run or
 hand-off view of 1.1 yet, and the committed views under handoff/ are release
 1.0's (Release 1.1 build, and Floorplan and pin study, under runs/).
 
