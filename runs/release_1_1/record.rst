@@ -233,9 +233,15 @@ The second and third rounds route in the same session as the first, and a
 second ``detailed_route`` in one session works on the router's own copy of
 the design (above). A net whose cell was resized or moved in a later round
 could keep a stale wire that the router's counts and the check for nets
-without wires do not see; sign-off's LVS is the check that would. Running
-each round's route in a session of its own would remove the doubt and has
-not been done.
+without wires do not see; sign-off's LVS is the check that would. A trial
+session on the placed first-round database (guides held back, first route
+to iteration 1: 184 markers) then moved 20 delay cells under markers,
+destroyed their nets' wires, disconnected and connected again each of
+their pins, and routed again: all 23 markers of the moved cells' nets
+stood at their old positions after the second route's first iteration
+(361 markers in all, 171 at the first route's positions). Running each
+round's route in a session of its own is therefore needed and has not
+been done.
 
 The timing ECO that followed the two-round trim, on the database with the
 three leaves outside, was stopped in its first route: its hold repair found
