@@ -40,10 +40,10 @@ congestion_INPUTS = $(SETUP) $(ROOT)/flow/congestion.tcl $(BUILD)/3_4_detail_pla
 cts_INPUTS = $(SETUP) $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/clock_wire.tcl $(BUILD)/3_4_detail_place.odb
 global_route_INPUTS = $(SETUP) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/corners.tcl $(ROOT)/flow/clock_wire.tcl $(BUILD)/4_1_cts.odb
 detail_route_INPUTS = $(SETUP) $(ROOT)/flow/detail_route.tcl $(BUILD)/5_1_global_route.odb
-route_eco_INPUTS = $(SETUP) $(ROOT)/flow/route_eco.tcl $(ROOT)/flow/eco.tcl $(BUILD)/5_2_detail_route.odb
-clock_trim_INPUTS = $(SETUP) $(ROOT)/flow/clock_trim.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/eco.tcl \
+route_eco_INPUTS = $(SETUP) $(ROOT)/flow/route_eco.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(BUILD)/5_2_detail_route.odb
+clock_trim_INPUTS = $(SETUP) $(ROOT)/flow/clock_trim.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl \
   $(ROOT)/flow/extract.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_3_route_eco.odb
-timing_eco_INPUTS = $(SETUP) $(ROOT)/flow/timing_eco.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl \
+timing_eco_INPUTS = $(SETUP) $(ROOT)/flow/timing_eco.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/extract.tcl \
   $(ROOT)/flow/corners.tcl $(BUILD)/5_4_clock_trim.odb
 finish_INPUTS = $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_5_timing_eco.odb
 
@@ -140,16 +140,43 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.md5
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/detail_route.md5
 	$(call STAGE,detail_route)
 
+# An ECO route runs in a session of its own, since a second detailed route
+# in one session does not see wires destroyed or cells moved after the
+# first. A route that stops in pin access (DRT-1231) on a net outside its
+# list adds that net and runs again in a new session.
+ECO_ROUTE = (for attempt in 1 2 3 4 5 6 7 8; do \
+    rm -f $(BUILD)/$(1).retry; \
+    if $(ORFS) run BUILD_DIR=$(BUILD) RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl \
+      RUN_LOG_NAME_STEM=$(subst /,_,$(1))_route$$attempt ECO_STEM=$(1) $(2); then exit 0; fi; \
+    test -f $(BUILD)/$(1).retry || exit 1; \
+  done; exit 1)
+
+# Rounds of an ECO stage, one session each, with the route of each round's
+# changes between them. A round that finds nothing to change, or the last,
+# which only measures, writes the stage's database.
+ECO_ROUNDS = rm -rf $@ $(BUILD)/$(1); \
+  for round in 1 2 3 4; do \
+    $(ORFS) run BUILD_DIR=$(BUILD) RUN_SCRIPT=$(ROOT)/flow/$(1).tcl \
+      RUN_LOG_NAME_STEM=$(1)_round$$round ECO_ROUND=$$round || exit 1; \
+    if [ -f $@ ]; then break; fi; \
+    if [ ! -f $(BUILD)/$(1)/round$${round}_routed.odb ]; then \
+      $(call ECO_ROUTE,$(1)/round$$round) || exit 1; \
+    fi; \
+  done; \
+  test -f $@
+
 $(BUILD)/5_3_route_eco.odb: $(BUILD)/route_eco.md5
+	rm -rf $@ $(BUILD)/route_eco
 	$(call STAGE,route_eco)
+	test -f $@ || $(call ECO_ROUTE,route_eco/round1,ECO_OUT=5_3_route_eco)
 
 # Clock trim and timing ECO on extracted parasitics: new cells only into
 # free row space, and only their nets routed again
 $(BUILD)/5_4_clock_trim.odb: $(BUILD)/clock_trim.md5
-	$(call STAGE,clock_trim)
+	$(call ECO_ROUNDS,clock_trim)
 
 $(BUILD)/5_5_timing_eco.odb: $(BUILD)/timing_eco.md5
-	$(call STAGE,timing_eco)
+	$(call ECO_ROUNDS,timing_eco)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.md5
 	$(call STAGE,finish)

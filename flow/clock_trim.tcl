@@ -12,7 +12,17 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] eco.tcl]
-load_stage_corners 5_3_route_eco
+
+# One round a session: each round's route runs in a session of its own
+# (eco_route.tcl), and the next round reads its result. The last round
+# only measures.
+set round $::env(ECO_ROUND)
+set last_round 4
+if {$round == 1} {
+  load_stage_corners 5_3_route_eco
+} else {
+  load_stage_corners clock_trim/round[expr {$round - 1}]_routed
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -202,190 +212,204 @@ proc slow_in_place {inst} {
   return [list $nets $early $late $done]
 }
 
-set trim_report [open $reports/clock_trim.txt w]
+set trim_report [open $reports/clock_trim.txt [expr {$round == 1 ? "w" : "a"}]]
+set route_summary $build/clock_trim/round[expr {$round - 1}].route
+if {[file exists $route_summary]} {
+  set summary_file [open $route_summary]
+  puts $trim_report "round [expr {$round - 1}] route: [string trim [read $summary_file]]"
+  close $summary_file
+}
 set pad_count 0
-eco_rows
-file mkdir $build/clock_trim
-extract_to $build/clock_trim/before.spef
-set leaves [measure before]
-
-foreach round {1 2 3} {
-  global_route -start_incremental
-  set changed {}
-  set pads 0
-  set resized 0
-  set slowed 0
-  set blocked 0
-
-  # Root delay per domain: the latest leaf keeps 2 ps to the window's top
-  # after it, and the earliest leaves are brought up by their own pads.
-  foreach clock {core_clk ctrl_clk} {
-    set late_max [tcl::mathfunc::max {*}[lmap leaf $leaves {
-      if {[lindex $leaf 1] ne $clock} continue
-      lindex $leaf 3
-    }]]
-    set root($clock) [expr {$window_high - $late_max}]
-    set chain {}
-    if {$root($clock) >= [lindex $pad_cells 0]} {
-      set chain [pad_chain $root($clock) $pad_cells]
-    }
-    set root($clock) 0.0
-    set first [[[$block findBTerm $clock] getNet] getITerms]
-    set target [lindex [lmap iterm $first {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    foreach master $chain {
-      set nets [pad_input $target [input_of $target] $master clock_trim_root_$pad_count]
-      if {[llength $nets]} {
-        lappend changed {*}$nets
-        set target [$block findInst clock_trim_root_$pad_count]
-        set root($clock) [expr {$root($clock) + [lindex $pad_cells [expr {[lsearch $pad_cells $master] - 1}]]}]
-        incr pads
-      } else {
-        incr blocked
-      }
-      incr pad_count
-    }
-    puts $trim_report [format "round %d %s: root delay %.1f ps (%s)" $round $clock $root($clock) $chain]
-  }
-
-  # Leaf drivers: the smallest pad that lifts the early end into the window
-  # without pushing the late end out of it; a leaf over the top goes one
-  # size up, in place or moved to free space within 6 um.
-  foreach leaf $leaves {
-    lassign $leaf inst clock early late
-    set early [expr {$early + $early_share * $root($clock)}]
-    set late [expr {$late + $root($clock)}]
-    if {$late > $window_high} {
-      # A delay cell in front of the leaf, of the tree stage or an earlier
-      # round, is removed if the early end stays in the window, or else the
-      # leaf driver goes one size up. The cell's own delay is measured: the
-      # table's means read 23 ps for a BUFx2 that took 35 ps from the early
-      # end of the read skid's gate, which then ended at 262.3 ps, below the
-      # window, in the first trim of the mirrored floorplan. A swap for a
-      # BUFx4 made no leaf earlier there: three swapped in place went from
-      # 345.5-346.0 to 348.5-348.9 ps, and one also moved to free space from
-      # 352.1 to 360.7 ps.
-      set input_net [[$inst findITerm [input_of $inst]] getNet]
-      set driver [[$input_net getFirstOutput] getInst]
-      set target $inst
-      set master [[ord::get_db] findMaster [resized_master [[$inst getMaster] getName] 1]]
-      if {([string match clock_trim_* [$driver getName]] || [string match clock_pad_* [$driver getName]])
-          && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2
-          && $early - [lindex [pad_delay $driver] 0] >= 270.0} {
-        set target $driver
-        set upstream [[$target findITerm A] getNet]
-        set output [[$target findITerm Y] getNet]
-        set leaf_input [$inst findITerm [input_of $inst]]
-        puts $trim_report [format "round %d: %s late %.1f, %s removed" $round [$inst getName] $late [$target getName]]
-        $leaf_input disconnect
-        odb::dbInst_destroy $target
-        odb::dbNet_destroy $output
-        $leaf_input connect $upstream
-        lappend changed [$upstream getName]
-        incr resized
-        continue
-      }
-      if {$master ne [$target getMaster] && [fits_in_place $target $master]} {
-        puts $trim_report [format "round %d: %s late %.1f, %s to %s" $round [$inst getName] $late [$target getName] [$master getName]]
-        resize_in_place $target $master
-        foreach iterm [$target getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend changed [[$iterm getNet] getName]
-          }
-        }
-        incr resized
-      } elseif {$master ne [$target getMaster] && [relocate $target $master]} {
-        puts $trim_report [format "round %d: %s late %.1f, %s to %s, moved to free space" $round [$inst getName] $late [$target getName] [$master getName]]
-        foreach iterm [$target getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend changed [[$iterm getNet] getName]
-          }
-        }
-        incr resized
-      } else {
-        puts $trim_report [format "round %d: %s late %.1f, no room to size %s" $round [$inst getName] $late [$target getName]]
-        incr blocked
-      }
-      continue
-    }
-    if {$early >= $window_low} continue
-    set need [expr {($window_low - $early) / $early_share}]
-    set room [expr {$window_high - $late}]
-    set choice {}
-    foreach {delay master} $pad_cells {
-      if {$delay >= $need - 3 && $delay <= $room + 3} {
-        set choice $master
-        break
-      }
-    }
-    if {$choice eq ""} {
-      foreach {delay master} $pad_cells {
-        if {$delay <= $room + 3} {
-          set choice $master
-        }
-      }
-    }
-    if {$choice eq ""} continue
-    set nets [pad_input $inst [input_of $inst] $choice clock_trim_pad_$pad_count]
-    set pad [$block findInst clock_trim_pad_$pad_count]
-    if {$pad ne "NULL"} {
-      set from [$inst getBBox]
-      set to [$pad getBBox]
-      puts $trim_report [format "round %d: %s early %.1f late %.1f, %s %s at %.1f um" $round [$inst getName] \
-        $early $late [$pad getName] $choice [expr {(abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])) / double($dbu)}]]
-    }
-    incr pad_count
-    if {[llength $nets]} {
-      lappend changed {*}$nets
-      incr pads
-    } else {
-      lassign [slow_in_place $inst] nets slowed_early slowed_late steps
-      if {[llength $steps]} {
-        puts $trim_report [format "round %d: %s early %.1f late %.1f, no free space, slowed in place (%s): early %.1f late %.1f" \
-          $round [$inst getName] $early $late [join $steps ", "] $slowed_early $slowed_late]
-        lappend changed {*}$nets
-        incr slowed
-      } else {
-        puts $trim_report [format "round %d: %s early %.1f late %.1f, no free space and no slower cell" $round [$inst getName] $early $late]
-        incr blocked
-      }
-    }
-  }
-  puts $trim_report "round $round: $pads delay cells, $resized leaf drivers sized up, $slowed slowed in place, $blocked changes without free space"
-  puts "clock trim round $round: $pads delay cells, $resized sized up, $slowed slowed in place, $blocked without space"
-  if {[llength $changed] == 0 && $slowed > 0} {
-    # Flavour swaps alone change no wire: measure on the same parasitics.
-    global_route -end_incremental
-    set leaves [measure "round $round"]
-    continue
-  }
-  if {[llength $changed] == 0} {
-    global_route -end_incremental
-    break
-  }
-
-  # Route the changed nets only
-  set changed [lsort -unique $changed]
-  rip_up $changed
-  global_route -end_incremental
-  lassign [route_changed $changed clock_trim_round$round $reports/clock_trim_drc_round$round.rpt] rerouted rewritten
-  puts $trim_report "round $round: [llength $changed] nets routed again, no router markers"
-  puts $trim_report "round $round: beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
-  extract_to $build/clock_trim/round$round.spef
-  set leaves [measure "round $round"]
-
-  # Another round while a leaf is within the 5 ps kept at either end: the
-  # later stages re-extract, and the first trim of release 1.0 ended 0.1 ps
-  # inside its 2 ps.
-  set outside 0
-  foreach leaf $leaves {
-    if {[lindex $leaf 2] < $window_low || [lindex $leaf 3] > $window_high} {
-      incr outside
-    }
-  }
-  if {$outside == 0} {
-    break
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_trim_(?:root|pad)_(\d+)$} [$inst getName] -> index]} {
+    set pad_count [expr {max($pad_count, $index + 1)}]
   }
 }
-close $trim_report
+eco_rows
+file mkdir $build/clock_trim
+if {$round == 1} {
+  extract_to $build/clock_trim/before.spef
+  set leaves [measure before]
+} else {
+  extract_to $build/clock_trim/round[expr {$round - 1}].spef
+  set leaves [measure "round [expr {$round - 1}]"]
+}
 
-save_stage 5_4_clock_trim
+# Another round while a leaf is within the 5 ps kept at either end: the
+# later stages extract again, and the first trim of release 1.0 ended 0.1 ps
+# inside its 2 ps.
+set outside 0
+foreach leaf $leaves {
+  if {[lindex $leaf 2] < $window_low || [lindex $leaf 3] > $window_high} {
+    incr outside
+  }
+}
+if {$round == $last_round || ($round > 1 && $outside == 0)} {
+  close $trim_report
+  save_stage 5_4_clock_trim
+  exit
+}
+
+global_route -start_incremental
+set changed {}
+set pads 0
+set resized 0
+set slowed 0
+set blocked 0
+
+# Root delay per domain: the latest leaf keeps 2 ps to the window's top
+# after it, and the earliest leaves are brought up by their own pads.
+foreach clock {core_clk ctrl_clk} {
+  set late_max [tcl::mathfunc::max {*}[lmap leaf $leaves {
+    if {[lindex $leaf 1] ne $clock} continue
+    lindex $leaf 3
+  }]]
+  set root($clock) [expr {$window_high - $late_max}]
+  set chain {}
+  if {$root($clock) >= [lindex $pad_cells 0]} {
+    set chain [pad_chain $root($clock) $pad_cells]
+  }
+  set root($clock) 0.0
+  set first [[[$block findBTerm $clock] getNet] getITerms]
+  set target [lindex [lmap iterm $first {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  foreach master $chain {
+    set nets [pad_input $target [input_of $target] $master clock_trim_root_$pad_count]
+    if {[llength $nets]} {
+      lappend changed {*}$nets
+      set target [$block findInst clock_trim_root_$pad_count]
+      set root($clock) [expr {$root($clock) + [lindex $pad_cells [expr {[lsearch $pad_cells $master] - 1}]]}]
+      incr pads
+    } else {
+      incr blocked
+    }
+    incr pad_count
+  }
+  puts $trim_report [format "round %d %s: root delay %.1f ps (%s)" $round $clock $root($clock) $chain]
+}
+
+# Leaf drivers: the smallest pad that lifts the early end into the window
+# without pushing the late end out of it; a leaf over the top goes one
+# size up, in place or moved to free space within 6 um.
+foreach leaf $leaves {
+  lassign $leaf inst clock early late
+  set early [expr {$early + $early_share * $root($clock)}]
+  set late [expr {$late + $root($clock)}]
+  if {$late > $window_high} {
+    # A delay cell in front of the leaf, of the tree stage or an earlier
+    # round, is removed if the early end stays in the window, or else the
+    # leaf driver goes one size up. The cell's own delay is measured: the
+    # table's means read 23 ps for a BUFx2 that took 35 ps from the early
+    # end of the read skid's gate, which then ended at 262.3 ps, below the
+    # window, in the first trim of the mirrored floorplan. A swap for a
+    # BUFx4 made no leaf earlier there: three swapped in place went from
+    # 345.5-346.0 to 348.5-348.9 ps, and one also moved to free space from
+    # 352.1 to 360.7 ps.
+    set input_net [[$inst findITerm [input_of $inst]] getNet]
+    set driver [[$input_net getFirstOutput] getInst]
+    set target $inst
+    set master [[ord::get_db] findMaster [resized_master [[$inst getMaster] getName] 1]]
+    if {([string match clock_trim_* [$driver getName]] || [string match clock_pad_* [$driver getName]])
+        && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2
+        && $early - [lindex [pad_delay $driver] 0] >= 270.0} {
+      set target $driver
+      set upstream [[$target findITerm A] getNet]
+      set output [[$target findITerm Y] getNet]
+      set leaf_input [$inst findITerm [input_of $inst]]
+      puts $trim_report [format "round %d: %s late %.1f, %s removed" $round [$inst getName] $late [$target getName]]
+      $leaf_input disconnect
+      odb::dbInst_destroy $target
+      odb::dbNet_destroy $output
+      $leaf_input connect $upstream
+      lappend changed [$upstream getName]
+      incr resized
+      continue
+    }
+    if {$master ne [$target getMaster] && [fits_in_place $target $master]} {
+      puts $trim_report [format "round %d: %s late %.1f, %s to %s" $round [$inst getName] $late [$target getName] [$master getName]]
+      resize_in_place $target $master
+      foreach iterm [$target getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend changed [[$iterm getNet] getName]
+        }
+      }
+      incr resized
+    } elseif {$master ne [$target getMaster] && [relocate $target $master]} {
+      puts $trim_report [format "round %d: %s late %.1f, %s to %s, moved to free space" $round [$inst getName] $late [$target getName] [$master getName]]
+      foreach iterm [$target getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend changed [[$iterm getNet] getName]
+        }
+      }
+      incr resized
+    } else {
+      puts $trim_report [format "round %d: %s late %.1f, no room to size %s" $round [$inst getName] $late [$target getName]]
+      incr blocked
+    }
+    continue
+  }
+  if {$early >= $window_low} continue
+  set need [expr {($window_low - $early) / $early_share}]
+  set room [expr {$window_high - $late}]
+  set choice {}
+  foreach {delay master} $pad_cells {
+    if {$delay >= $need - 3 && $delay <= $room + 3} {
+      set choice $master
+      break
+    }
+  }
+  if {$choice eq ""} {
+    foreach {delay master} $pad_cells {
+      if {$delay <= $room + 3} {
+        set choice $master
+      }
+    }
+  }
+  if {$choice eq ""} continue
+  set nets [pad_input $inst [input_of $inst] $choice clock_trim_pad_$pad_count]
+  set pad [$block findInst clock_trim_pad_$pad_count]
+  if {$pad ne "NULL"} {
+    set from [$inst getBBox]
+    set to [$pad getBBox]
+    puts $trim_report [format "round %d: %s early %.1f late %.1f, %s %s at %.1f um" $round [$inst getName] \
+      $early $late [$pad getName] $choice [expr {(abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])) / double($dbu)}]]
+  }
+  incr pad_count
+  if {[llength $nets]} {
+    lappend changed {*}$nets
+    incr pads
+  } else {
+    lassign [slow_in_place $inst] nets slowed_early slowed_late steps
+    if {[llength $steps]} {
+      puts $trim_report [format "round %d: %s early %.1f late %.1f, no free space, slowed in place (%s): early %.1f late %.1f" \
+        $round [$inst getName] $early $late [join $steps ", "] $slowed_early $slowed_late]
+      lappend changed {*}$nets
+      incr slowed
+    } else {
+      puts $trim_report [format "round %d: %s early %.1f late %.1f, no free space and no slower cell" $round [$inst getName] $early $late]
+      incr blocked
+    }
+  }
+}
+puts $trim_report "round $round: $pads delay cells, $resized leaf drivers sized up, $slowed slowed in place, $blocked changes without free space"
+puts "clock trim round $round: $pads delay cells, $resized sized up, $slowed slowed in place, $blocked without space"
+if {[llength $changed] == 0 && $slowed > 0} {
+  # Flavour swaps alone change no wire: the next round measures them.
+  global_route -end_incremental
+  close $trim_report
+  save_stage clock_trim/round${round}_routed
+  exit
+}
+if {[llength $changed] == 0} {
+  global_route -end_incremental
+  close $trim_report
+  save_stage 5_4_clock_trim
+  exit
+}
+
+# The changed nets go to a route session of their own
+set changed [lsort -unique $changed]
+rip_up $changed
+global_route -end_incremental
+write_changed $changed clock_trim/round$round
+puts $trim_report "round $round: [llength $changed] nets to route"
+close $trim_report

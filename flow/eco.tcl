@@ -201,83 +201,20 @@ proc wire_points {code} {
   return $points
 }
 
-# Detailed route of the listed nets, whose wires were destroyed. Returns the
-# number of other nets that the router routed again and the number whose
-# wire it only wrote again with the same points and vias (clock nets,
-# whose rule it writes on more paths).
-#
-# The router's first three iterations route only nets without wires; from
-# the fourth it repairs a marker by routing again every net in it that has
-# route guides, so nets beyond the list move where a new or moved cell's
-# pins leave a marker. Holding back the other nets' guides kept them in
-# place, but on release 1.1's first clock trim 90 markers then stayed where
-# they were (80 of them M2 shorts between a new delay cell's pin and a wire
-# that ran over it), and the router's stubborn-tiles iteration grew past
-# 40 GB on them. Holding back all guides but those of the nets within 1 um
-# of the new cells took the markers from 131 to 25 by the fourth iteration,
-# but one worker of the fifth then ran alone for over 17 minutes and the
-# trial was stopped. A second detailed route in the same session does not
-# read the design again (no DRT-0150, and its first iteration starts from
-# the last one's markers), so a wire destroyed or a cell moved between two
-# routes is not seen by the second: a marker cannot be mended by a further
-# pass. The route therefore runs once, with every guide, as in release 1.0;
-# the nets that it moves beyond the list are counted and written to the
-# stage's report, and any marker or net without wires fails the stage.
-#
-# On a routed block the router can stop in pin access with DRT-1231 on a pin
-# of a net that was not touched; that net joins the list, its wire goes, and
-# the router runs again.
-proc route_changed {nets stem drc_report} {
-  set block [ord::get_db_block]
-  set listed [dict create]
-  foreach name $nets {
-    dict set listed $name 1
-  }
-  set before [wire_codes $block]
-
-  set attempt 0
-  while {1} {
-    incr attempt
-    set log $::build/${stem}_attempt$attempt.log
-    set command [list detailed_route -droute_end_iter 10 -output_drc $drc_report -verbose 1]
-    if {![catch {tee -file $log $command} message]} {
-      break
-    }
-    set log_file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
-    close $log_file
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 8} {
-      error "ECO: detailed route stopped with $message on attempt $attempt"
-    }
-    set more {}
-    foreach {match pin} $pins {
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      set inst [$block findInst $inst_name]
-      lappend more [[[$inst findITerm $term_name] getNet] getName]
-    }
-    puts "ECO: attempt $attempt stopped in pin access, ripping up $more"
-    foreach name $more {
-      dict set listed $name 1
-    }
-    rip_up $more
-  }
-
-  check_route $log $drc_report
-
-  # Nets beyond the list whose wire changed
-  set rerouted 0
-  set rewritten 0
-  dict for {name code} [wire_codes $block] {
-    if {[dict exists $listed $name] || ![dict exists $before $name] || [dict get $before $name] eq $code} continue
-    if {[wire_points [dict get $before $name]] eq [wire_points $code]} {
-      incr rewritten
-    } else {
-      incr rerouted
-      puts "ECO: $name routed again outside the list"
-    }
-  }
-  puts "ECO: [dict size $listed] nets listed; beyond them $rerouted routed again, $rewritten written again"
-  return [list $rerouted $rewritten]
+# Hand the listed nets, whose wires were destroyed, to a route session of
+# their own: the database and the list go to build/STEM.odb and STEM.nets,
+# and eco_route.tcl routes them. A second detailed route in one session
+# works on the router's copy of the design, read by the first: it starts
+# from the first one's markers and does not see wires destroyed or cells
+# moved since (no DRT-0150). On release 1.1's first clock trim, 20 delay
+# cells were moved and their wires destroyed between two routes, and all
+# 23 of their markers stayed at the old places.
+proc write_changed {nets stem} {
+  file mkdir [file dirname $::build/$stem]
+  write_db $::build/$stem.odb
+  set list_file [open $::build/$stem.nets w]
+  puts $list_file [join [lsort -unique $nets] "\n"]
+  close $list_file
 }
 
 # The router's own counts after an ECO route: the violations after its last

@@ -108,20 +108,14 @@ if {[llength $names]} {
   set names [lsort -unique $names]
   rip_up $names
   global_route -end_incremental
-  lassign [route_changed $names route_eco $reports/route_eco_drc.rpt] rerouted rewritten
-  puts "route ECO: beyond the marked nets, $rerouted nets routed again and $rewritten written again with their rule"
-} else {
-  close [open $reports/route_eco_drc.rpt w]
+
+  # The marked nets are routed in a session of their own (eco_route.tcl),
+  # which writes 5_3_route_eco.
+  write_changed $names route_eco/round1
+  exit
 }
 
-# The checker leaves no report when it finds nothing.
-if {![file exists $reports/route_eco_drc.rpt]} {
-  close [open $reports/route_eco_drc.rpt w]
-}
-set drc_file [open $reports/route_eco_drc.rpt]
-set left [regexp -all -line {^violation type:} [read $drc_file]]
-close $drc_file
-puts "Route ECO: $left router markers, [check_antennas] antenna nets"
+puts "Route ECO: no router markers, [check_antennas] antenna nets"
 if {![design_is_routed]} {
   error "Route ECO left unrouted nets"
 }

@@ -7,7 +7,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco.tcl]
-load_stage_corners 5_4_clock_trim
+# One round a session, as in the clock trim: the round's route runs in a
+# session of its own and the next round reads its result. The last round
+# only measures.
+set round $::env(ECO_ROUND)
+set last_round 4
+if {$round == 1} {
+  load_stage_corners 5_4_clock_trim
+} else {
+  load_stage_corners timing_eco/round[expr {$round - 1}]_routed
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -19,8 +28,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_false_path -setup -from [get_ports scan_en]
 
 file mkdir $build/timing_eco
-extract_to $build/timing_eco/before.spef
-set report [open $reports/timing_eco.txt w]
+if {$round == 1} {
+  extract_to $build/timing_eco/before.spef
+  set label before
+} else {
+  extract_to $build/timing_eco/round[expr {$round - 1}].spef
+  set label "after round [expr {$round - 1}]"
+}
+set report [open $reports/timing_eco.txt [expr {$round == 1 ? "w" : "a"}]]
+set route_summary $build/timing_eco/round[expr {$round - 1}].route
+if {[file exists $route_summary]} {
+  set summary_file [open $route_summary]
+  puts $report "round [expr {$round - 1}] route: [string trim [read $summary_file]]"
+  close $summary_file
+}
 proc slack_line {label} {
   set line [format "%s: setup slow %.1f fast %.1f, hold slow %.1f fast %.1f ps, %d slew, %d capacitance violations" $label \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] \
@@ -29,13 +50,10 @@ proc slack_line {label} {
   puts $line
   puts $::report $line
 }
-slack_line before
+slack_line $label
 
-# A round: repair on the parasitics read last, legalise, route the changed
-# nets, extract again. A second and third round run while the extracted
-# figures miss by any amount: the first round's new wires are estimates
-# while it repairs, and on the second closure build one shift path of the
-# fetch read skid came back at -1.8 ps hold at FF after the first round.
+# A round: repair on the parasitics read last, legalise, and hand the
+# changed nets to the route session. Returns 0 when nothing changed.
 proc eco_round {round} {
   global block report reports build
 
@@ -113,26 +131,23 @@ proc eco_round {round} {
     return 0
   }
 
-  # Route the changed nets only
+  # The changed nets go to a route session of their own
   rip_up $changed
   global_route -end_incremental
-  lassign [route_changed $changed timing_eco_round$round $reports/timing_eco_drc_round$round.rpt] rerouted rewritten
-  puts $report "round $round: no router markers, [check_antennas] antenna nets"
-  puts $report "round $round: beyond the list, $rerouted nets routed again and $rewritten written again with their rule (information)"
-
-  extract_to $build/timing_eco/round$round.spef
-  slack_line "after round $round"
+  write_changed $changed timing_eco/round$round
   return 1
 }
 
-foreach round {1 2 3} {
-  if {![eco_round $round]} break
-  if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -max] >= 0
-      && [sta::worst_slack -corner slow -min] >= 0 && [sta::worst_slack -corner fast -min] >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-    break
-  }
+# A second and third round run while the extracted figures miss by any
+# amount: the first round's new wires are estimates while it repairs, and on
+# the second closure build one shift path of the fetch read skid came back
+# at -1.8 ps hold at FF after the first round.
+set met [expr {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -max] >= 0
+  && [sta::worst_slack -corner slow -min] >= 0 && [sta::worst_slack -corner fast -min] >= 0
+  && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$round == $last_round || ($round > 1 && $met) || ![eco_round $round]} {
+  close $report
+  save_stage 5_5_timing_eco
+  exit
 }
 close $report
-
-save_stage 5_5_timing_eco
