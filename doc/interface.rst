@@ -171,7 +171,8 @@ A DSM range of length 0 issues nothing. Before the first chunk of a range is
 issued, its last block SLBA + blocks - 1 is checked for a carry past
 2^64 - 1, and for a Copy the destination's last block too. A range that ends
 exactly at LBA 2^64 - 1 is legal. On a carry the command issues nothing more
-and completes with LBA Out of Range.
+and completes with LBA Out of Range. A bad range (Host-memory port) is not
+checked for a carry, so it completes with Data Transfer Error.
 
 Host-memory port (AXI4 read master)
 -----------------------------------
@@ -215,9 +216,10 @@ Host-memory port (AXI4 read master)
 ARSIZE is 64 bytes and ARBURST is INCR; the port does not drive them. Bursts of
 different IDs may complete in any order, but the beats of one burst must not be
 interleaved with beats of another (read data interleaving depth 1). At most 8
-KiB of reads are outstanding. A burst may read one beat that the previous
-burst of the same list also read (where a range descriptor straddles the
-boundary).
+KiB of read data is due at any time (beats of accepted bursts not yet
+returned). Bursts read only beats that hold bytes of the list. A burst may
+read one beat that the previous burst of the same list also read (where a
+range descriptor straddles the boundary).
 
 A range whose bytes come from a beat with a bad response is a bad range. The
 walker stops at the first bad range: ranges before it are executed, and the
@@ -482,8 +484,9 @@ fields. One access is served at a time. A write waits once both its address
 and its data have arrived; when a read and a write wait together, the write
 goes first. Each access ends with OKAY (0), SLVERR (2) or DECERR (3). An
 address that is not in the map ends with DECERR, writes nothing and reads 0. A
-write to a read-only register is ignored and ends with OKAY. A read that ends
-with SLVERR returns 0.
+write to a read-only register is ignored and ends with OKAY, also while the
+core is in reset. A read that ends with SLVERR returns 0. Bits not named in
+the table read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +515,8 @@ with SLVERR returns 0.
      - SEG_FREE
      - RO, core
      - 64
-     - Free staging segments (0 to 64)
+     - Free staging segments (0 to 64). A segment is free once its last
+       beat has been read out of staging.
    * - 10h
      - TAG_FREE
      - RO, core
@@ -530,7 +534,7 @@ with SLVERR returns 0.
      - Completions posted with a status other than 0, modulo 2^32
    * - 1Ch
      - WALK_INJECT
-     - RW, core
+     - RW, core writes
      - 0
      - Bits 7:0: a write XORs this mask into the walker's state register
        once. A read returns the last value written.
@@ -543,8 +547,10 @@ with SLVERR returns 0.
 Registers marked core are read from, or written into, the ``core_clk`` domain.
 Such an access ends with SLVERR, and has no effect, when the core domain is in
 reset or has been reset since the access began. The other registers answer in
-every case. A write to WALK_INJECT with ``csr_wstrb[0]`` low changes nothing
-and ends with OKAY.
+every case. Reads of WALK_INJECT are answered by the register port from its
+own copy, as for ID and CTRL, also while the core is in reset; only a write
+with ``csr_wstrb[0]`` set is a core access. A write to WALK_INJECT with
+``csr_wstrb[0]`` low changes nothing and ends with OKAY.
 
 Walker state and injection
 --------------------------
@@ -577,7 +583,9 @@ Any value that is not exactly one-hot is illegal. On an illegal value outside
 IDLE's successor states, the walker returns the tag and the segments that it
 holds for the chunk in progress, ends the command with Internal Error (ranges
 not yet walked are discarded as in SKIP), and goes to IDLE. An illegal value
-seen while no command is active aborts nothing. Either way WALK_ILLEGAL counts
+seen while no command is active aborts nothing. A command is active from when
+the walker takes its first range until its done mark, so an illegal value
+before the first range aborts nothing and the command runs normally. Either way WALK_ILLEGAL counts
 it. A mask that moves the state to another legal state cannot be seen by the
 check, and the walker then behaves as that state dictates; this is a listed
 limitation.

@@ -192,7 +192,9 @@ PRP1 may be any multiple of 4. The fetch reads whole 64-byte beats and shifts
 each pair of consecutive beats by the list's offset to rebuild whole entries.
 Bursts are split at entry boundaries, so a burst never needs a beat of
 another burst; a beat that holds the end of one entry and the start of the next
-can be read by two bursts. A range is bad if any of its bytes came from a beat
+can be read by two bursts. The exception is an entry that straddles a 4 KiB
+boundary of host memory, since no burst crosses one: the fetch joins that
+entry from the last beat of one burst and the first beat of the next. A range is bad if any of its bytes came from a beat
 with a bad response.
 
 Slot reuse
@@ -390,10 +392,10 @@ Hold
 ~~~~
 
 The SRAMs need 50 ps of hold (55 ps with the 10% derate) at every corner.
-Their clock arrives about 20 ps before the flops that feed them, which covers
-part of it, and about 1,750 SRAM input pins need the rest from buffers (16 *
-74 on the staging macros, 2 * 138 on the range store, 2 * 144 on the tag
-table). At two or three small buffers a pin that is about 4,000 buffers, about
+Their clock pins aim at the same insertion band as the flops that feed them
+(Insertion delay), so the clock gives them no lead, and about 1,750 SRAM input
+pins take their hold from buffers (16 * 74 on the staging macros, 2 * 138 on
+the range store, 2 * 144 on the tag table). At two or three small buffers a pin that is about 4,000 buffers, about
 400 um2, inside the budget of 10% of the standard-cell area (about 1,000 um2).
 
 Floorplan
