@@ -94,7 +94,9 @@ module nce_rd_ingest (
 
   // beat write
   // The last beat waits while the previous result is still held, so that
-  // the result registers never need more than one entry.
+  // the result registers never need more than one entry. The drain's queue
+  // and the merger's failed-read skid always have room for a result, so this
+  // wait never depends on be_wr_.
   assign result_busy = rdy_valid | rerr_valid;
   assign sw_valid = beat_valid & loaded & ~(beat_last & result_busy);
   assign beat_ready = sw_valid & sw_ready;

@@ -46,44 +46,72 @@ module nce_wr_drain #(
   output logic [63:0]  seg_free
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  // Every queued chunk but the head, and the result on offer, still holds all
+  // of its staging segments, at least one of the 64. The head may have
+  // streamed and freed all of its own, so 65 entries are never all in use
+  // while the ingest offers a result, and read data never waits on be_wr_.
+  localparam int QUEUE_DEPTH = 65;
   localparam int BEAT_W = 7 + 1 + 512;
   localparam int BEAT_SLICES = (BEAT_W + 31) / 32;
   localparam int LANDING = 3;
   localparam int PLACES = LANDING + 2;
 
-  // ready queue
-  logic [6:0] queue [QUEUE_DEPTH];
-  logic [2:0] queue_write;
-  logic [2:0] queue_read;
-  logic [3:0] queue_count;
-  logic       queue_push;
-  logic       queue_pop;
-  logic [6:0] head_tag;
+  // ready queue, a ring with one-hot pointers to keep the head read shallow
+  logic [6:0]             queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_write;
+  logic [QUEUE_DEPTH-1:0] queue_read;
+  logic [6:0]             queue_count;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic [6:0]             head_tag;
 
-  assign rdy_ready = ~queue_count[3];
+  assign rdy_ready = queue_count != 7'(QUEUE_DEPTH);
   assign queue_push = rdy_valid & rdy_ready;
-  assign head_tag = queue[queue_read];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 3'd1;
-      end
-      if (queue_pop) begin
-        queue_read <= queue_read + 3'd1;
-      end
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+  always_comb begin
+    head_tag = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      head_tag = head_tag | (queue[e] & {7{queue_read[e]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= rdy_tag;
+    if (!rst_n) begin
+      queue_write <= QUEUE_DEPTH'(1);
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]};
+      end
+      queue_count <= queue_count + 7'(queue_push) - 7'(queue_pop);
+    end
+  end
+
+  // The read pointer is gated because queue_pop comes late in the cycle,
+  // after the staging bank grant.
+  logic read_clk;
+
+  nce_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (queue_pop),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      queue_read <= QUEUE_DEPTH'(1);
+    end else begin
+      queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_push & queue_write[e]) begin
+        queue[e] <= rdy_tag;
+      end
     end
   end
 
