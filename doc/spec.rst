@@ -100,7 +100,7 @@ of up to 8 blocks, takes a tag per chunk, writes the tag entry, issues
 DEALLOCATE and reports each issue to the merger. Each ``be_cpl_`` transfer
 reads ``tag_cmd`` for the slot, decrements the slot's count and frees the tag.
 When the walker has marked the command done and the count is zero, the merger
-posts the completion and frees the slot.
+posts the completion, and the slot is freed once ``cq_`` has taken it.
 
 A Copy chunk also takes one staging segment per block. The READ's beats go
 into the staging buffer; at the last beat the ingest passes the tag to the

@@ -4,7 +4,8 @@
 // outstanding requests, keeps its first error and the lowest range that was
 // not copied in full, and completes once the walker has marked it done and
 // nothing is outstanding. One complete slot per cycle, alternating with the
-// immediate completions from intake, goes out on cq_.
+// immediate completions from intake, goes out on cq_, and the slot returns
+// to intake once cq_ has taken its completion.
 module nce_cpl_merge #(
   parameter int NUM_CMDS = 8
 ) (
@@ -180,7 +181,7 @@ module nce_cpl_merge #(
   assign event_below_done = event_range < done_q_range;
 
   // per-slot state
-  logic                release_now;
+  logic                select_take;
   logic                select_valid;
   logic [NUM_CMDS-1:0] select_onehot;
   logic [4:0]          select_slot;
@@ -194,7 +195,7 @@ module nce_cpl_merge #(
     logic event_hit;
     logic issue_hit;
     logic done_hit;
-    logic release_hit;
+    logic take_hit;
     logic event_candidate;
     logic done_candidate;
     logic walked_next;
@@ -203,7 +204,7 @@ module nce_cpl_merge #(
     assign event_hit = event_valid & (event_slot == 5'(s));
     assign issue_hit = issue_q_valid & (issue_q_slot == 5'(s));
     assign done_hit = done_q_valid & (done_q_slot == 5'(s));
-    assign release_hit = release_now & select_onehot[s];
+    assign take_hit = select_take & select_onehot[s];
     assign event_candidate = event_hit & event_error;
     assign done_candidate = done_hit & done_q_partial;
 
@@ -229,7 +230,7 @@ module nce_cpl_merge #(
       end
     end
 
-    assign walked_next = (walked[s] | done_hit) & ~release_hit;
+    assign walked_next = (walked[s] | done_hit) & ~take_hit;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -245,7 +246,7 @@ module nce_cpl_merge #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_failed[s] <= 1'b0;
-      end else if (release_hit) begin
+      end else if (take_hit) begin
         slot_failed[s] <= 1'b0;
       end else if (~slot_failed[s] & (event_candidate | (done_hit & done_error))) begin
         slot_failed[s] <= 1'b1;
@@ -264,7 +265,7 @@ module nce_cpl_merge #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         low_range[s] <= 8'hff;
-      end else if (release_hit) begin
+      end else if (take_hit) begin
         low_range[s] <= 8'hff;
       end else if (event_candidate & (event_range < low_range[s]) & (~done_candidate | event_below_done)) begin
         low_range[s] <= event_range;
@@ -286,7 +287,7 @@ module nce_cpl_merge #(
   logic [NUM_CMDS-1:0]   pick_after;
   logic [4:0]            pick_slot;
 
-  assign select_load = ~select_valid | release_now;
+  assign select_load = ~select_valid | select_take;
   assign candidates = complete & ~select_onehot;
   assign rr_request = {candidates, candidates & after_last};
 
@@ -362,7 +363,7 @@ module nce_cpl_merge #(
   assign cq_in_valid = select_valid | imm_valid;
   assign accept = cq_in_valid & cq_in_ready;
   assign imm_ready = cq_in_ready & pick_imm;
-  assign release_now = cq_in_ready & select_valid & ~pick_imm;
+  assign select_take = cq_in_ready & select_valid & ~pick_imm;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,31 +373,35 @@ module nce_cpl_merge #(
     end
   end
 
-  nce_skid #(.WIDTH(128)) u_cq_skid (
+  // Each entry carries its slot, so that the slot is released by the
+  // transfer on cq_ and not by the entry into the skid.
+  logic       cq_release;
+  logic [4:0] cq_release_slot;
+
+  nce_skid #(.WIDTH(134)) u_cq_skid (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .in_valid (cq_in_valid),
     .in_ready (cq_in_ready),
-    .in_data  (cq_in_data),
+    .in_data  ({~pick_imm, select_slot, cq_in_data}),
     .out_valid(cq_valid),
     .out_ready(cq_ready),
-    .out_data (cq_data)
+    .out_data ({cq_release, cq_release_slot, cq_data})
   );
 
-  // slot release
+  // Slot release, one cycle after the transfer so that cq_ready reaches
+  // only a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_release_valid <= 1'b0;
     end else begin
-      slot_release_valid <= release_now;
+      slot_release_valid <= cq_valid & cq_ready & cq_release;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_now) begin
-      slot_release_slot <= select_slot;
-    end
+    slot_release_slot <= cq_release_slot;
   end
 
   // Completion counters count transfers on the cq_ port, one cycle late,
