@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=reuse",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=write_hold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -247,7 +247,6 @@ module tb_jocote_nce;
   int hm_ids_seen[32];
   // fixed latency of the bursts that start at these lines
   int hm_slow_lines[bit [63:0]];
-
   task automatic host_memory_reset();
     hm_bursts.delete();
     hm_busy = 0;
@@ -386,6 +385,29 @@ module tb_jocote_nce;
   longint last_cpl_cycle;
   longint be_cpl_transfers;
 
+  // Write-ready rules of backends with one data path
+  localparam int WRITE_ANY = 0;
+  localparam int WRITE_AFTER_READS = 1;
+  localparam int WRITE_BETWEEN_READS = 2;
+  int be_wr_rule;
+  int reads_owing;
+
+  // be_req_ready on one cycle in be_req_period, and high from the end of a failed READ on
+  int be_req_period;
+  bit be_req_open_on_error;
+
+  // be_wr_ready low for a while after the last beat of the next WRITE
+  bit wr_stall_armed;
+  int wr_stall_length;
+  longint wr_stall_from;
+  longint wr_stall_until;
+
+  // last beat of the latest failed READ, and the READs of one namespace
+  longint failed_read_end;
+  bit watch_on;
+  bit [31:0] watch_nsid;
+  longint watch_reads[$];
+
   // WRITE issue after its READ: source LBA of each tag's READ, the cycle of
   // its last beat, and the delay to the WRITE by source LBA
   bit [63:0] read_source[128];
@@ -397,6 +419,9 @@ module tb_jocote_nce;
     cpl_jobs.delete();
     rd_busy = 0;
     rd_beat = 0;
+    reads_owing = 0;
+    wr_stall_armed = 0;
+    wr_stall_until = 0;
     foreach (wr_requested[i]) begin
       wr_requested[i] = 0;
       wr_data_done[i] = 0;
@@ -421,6 +446,14 @@ module tb_jocote_nce;
     wr_requested[tag] = 0;
     wr_data_done[tag] = 0;
   endtask
+
+  function automatic bit write_path_free();
+    case (be_wr_rule)
+      WRITE_AFTER_READS: return reads_owing == 0;
+      WRITE_BETWEEN_READS: return !rd_busy;
+      default: return 1;
+    endcase
+  endfunction
 
   task automatic backend_step();
     // requests
@@ -449,6 +482,9 @@ module tb_jocote_nce;
         job.due = cycle + longint'(latency);
         rd_jobs.push_back(job);
         read_requests++;
+        reads_owing++;
+        if (watch_on && be_req_nsid == watch_nsid)
+          watch_reads.push_back(cycle);
         read_source[be_req_tag] = be_req_lba;
       end else begin
         latency = extra > 0 ? extra : int'(rng.between(cpl_latency_min, cpl_latency_max));
@@ -471,7 +507,10 @@ module tb_jocote_nce;
         end
       end
     end
-    be_req_ready <= !be_req_hold && rng.percent(be_req_ready_pct);
+    if (be_req_period > 0)
+      be_req_ready <= !be_req_hold && cycle % be_req_period == 0;
+    else
+      be_req_ready <= !be_req_hold && rng.percent(be_req_ready_pct);
 
     // read data
     if (be_rd_valid && be_rd_ready) begin
@@ -480,7 +519,15 @@ module tb_jocote_nce;
       if (rd_beat == rd_current.beats) begin
         rd_busy = 0;
         read_done_at[rd_current.tag] = cycle;
+        reads_owing--;
         model.read_end(rd_current.tag, rd_current.status);
+        if (rd_current.status != 0) begin
+          failed_read_end = cycle;
+          if (be_req_open_on_error) begin
+            be_req_period = 0;
+            be_req_ready_pct = 100;
+          end
+        end
       end
     end
     if (!be_rd_valid || be_rd_ready) begin
@@ -513,13 +560,18 @@ module tb_jocote_nce;
     if (be_wr_valid && be_wr_ready) begin
       write_beats_out++;
       model.write_beat(int'(be_wr_tag), be_wr_data, be_wr_last);
+      if (be_wr_last && wr_stall_armed) begin
+        wr_stall_armed = 0;
+        wr_stall_from = cycle;
+        wr_stall_until = cycle + longint'(wr_stall_length);
+      end
       if (be_wr_last) begin
         wr_data_done[be_wr_tag] = 1;
         if (wr_requested[be_wr_tag])
           schedule_write_completion(int'(be_wr_tag));
       end
     end
-    be_wr_ready <= !be_wr_hold && rng.percent(be_wr_ready_pct);
+    be_wr_ready <= !be_wr_hold && cycle >= wr_stall_until && write_path_free() && rng.percent(be_wr_ready_pct);
 
     // completions
     if (be_cpl_valid && be_cpl_ready) begin
@@ -554,6 +606,7 @@ module tb_jocote_nce;
   longint sq_accepted;
   longint sq_last_accept;
   longint cq_last;
+  longint last_transfer;
 
   task automatic submission_step();
     if (sq_valid && sq_ready) begin
@@ -663,6 +716,10 @@ module tb_jocote_nce;
     end
     if (checks_on)
       submission_step();
+    if (sq_valid && sq_ready || cq_valid && cq_ready || hm_arvalid && hm_arready || hm_rvalid && hm_rready
+        || be_req_valid && be_req_ready || be_rd_valid && be_rd_ready || be_wr_valid && be_wr_ready
+        || be_cpl_valid && be_cpl_ready)
+      last_transfer = cycle;
     cycle <= cycle + 1;
     if (cycle > watchdog_cycles) begin
       $display("watchdog at cycle %0d, commands outstanding:%s", cycle, model.pending_list());
@@ -3181,6 +3238,214 @@ module tb_jocote_nce;
   endtask
 
   // ------------------------------------------------------------------
+  // write_hold: backends that hold be_wr_ready low
+  // ------------------------------------------------------------------
+
+  // A backend answers within 30 cycles here, so this long with commands
+  // outstanding and no transfer on any port is a hang
+  localparam int HANG_CYCLES = 2000;
+
+  // Cycles from a failed READ's last beat to the last request of its command
+  // on be_req_, with the port open. The error reaches the walker a few cycles
+  // after the beat, and requests issued before that still pass the request
+  // path.
+  localparam int ERROR_STOP_CYCLES = 8;
+
+  // A hang is ended with a core reset, and the run goes on from there
+  task automatic finish_or_hang(string what, int limit, output bit hung);
+    longint stop = cycle + longint'(limit);
+    hung = 0;
+    while (model.outstanding() > 0 || sq_queue.size() > 0) begin
+      if (cycle > last_transfer + HANG_CYCLES || cycle > stop) begin
+        hung = 1;
+        if (cycle > stop)
+          bench_fail($sformatf("%s: %0d commands not done after %0d cycles:%s", what, model.outstanding(), limit,
+                               model.pending_list()));
+        else
+          bench_fail($sformatf("%s: hang, no transfer on any port for %0d cycles with %0d commands outstanding:%s", what,
+                               HANG_CYCLES, model.outstanding(), model.pending_list()));
+        $display("  ports: be_rd_valid %0d be_rd_ready %0d be_wr_valid %0d be_wr_ready %0d be_req_valid %0d, %0d READs owe beats",
+                 be_rd_valid, be_rd_ready, be_wr_valid, be_wr_ready, be_req_valid, reads_owing);
+        be_wr_rule = WRITE_ANY;
+        align_ctrl();
+        core_reset_begin();
+        tick(RESET_CYCLES);
+        to_ctrl_edge();
+        core_reset_end();
+        tick(10);
+        drain(RANDOM_DRAIN);
+        return;
+      end
+      tick(1);
+    end
+  endtask
+
+  // A Copy of 20 ranges against a backend that takes write data only while
+  // no READ that it has taken still owes beats
+  task automatic copy_with_reads_first();
+    range_t ranges[$];
+    bit [15:0] cid;
+    bit hung;
+    rd_latency_min = 1;
+    rd_latency_max = 30;
+    cpl_latency_min = 1;
+    cpl_latency_max = 30;
+    be_wr_rule = WRITE_AFTER_READS;
+    for (int j = 0; j < 20; j++)
+      ranges.push_back(range_of(64'h100_0000 + 64'(64 * j + rng.below(8)), rng.between(1, 16)));
+    cid = submit_copy(70, 64'h110_0000, ranges);
+    finish_or_hang("Copy of 20 ranges, write data taken once no READ owes beats", 40000, hung);
+    if (!hung)
+      expect_completion(cid, ST_SUCCESS, 0);
+    be_wr_rule = WRITE_ANY;
+  endtask
+
+  // Thirty Copies and deallocates against a backend that takes write data
+  // only while none of its READs is part way through its beats
+  task automatic mixed_with_one_data_path();
+    bit [15:0] cids[$];
+    bit hung;
+    rd_latency_min = 1;
+    rd_latency_max = 30;
+    cpl_latency_min = 1;
+    cpl_latency_max = 30;
+    be_wr_rule = WRITE_BETWEEN_READS;
+    for (int i = 0; i < 30; i++) begin
+      range_t ranges[$];
+      int count = int'(rng.between(1, 30));
+      bit [63:0] base = 64'h200_0000 + 64'(65536 * i);
+      for (int k = 0; k < count; k++)
+        ranges.push_back(range_of(base + 64'(64 * k + rng.below(8)), rng.between(1, 16)));
+      if (rng.percent(50))
+        cids.push_back(submit_copy(71, base + 64'h8000, ranges));
+      else
+        cids.push_back(submit_dsm(72, ranges));
+    end
+    finish_or_hang("30 Copies and deallocates, write data taken between READs", 100000, hung);
+    if (!hung)
+      foreach (cids[i])
+        expect_completion(cids[i], ST_SUCCESS, -1);
+    be_wr_rule = WRITE_ANY;
+  endtask
+
+  // A Copy of q + 2 one-block chunks. Chunk 0's WRITE fails late, and
+  // be_wr_ready falls as soon as its beats are in. The last chunk's READ
+  // fails during that stall, ahead of the WRITE's completion, so its status
+  // is the command's.
+  task automatic read_error_in_write_stall();
+    rd_latency_min = 3;
+    rd_latency_max = 3;
+    cpl_latency_min = 10;
+    cpl_latency_max = 10;
+    for (int q = 10; q <= 16; q++) begin
+      bit [63:0] source = 64'h300_0000 + 64'(4096 * q);
+      bit [63:0] destination = 64'h380_0000 + 64'(4096 * q);
+      range_t ranges[$];
+      bit [15:0] cid;
+      nce_command command;
+      longint read_error_at = -1;
+      longint write_error_at = -1;
+
+      for (int k = 0; k < q + 2; k++)
+        ranges.push_back(range_of(source + 64'(8 * k), 1));
+      add_error(OP_READ, 73, source + 64'(8 * (q + 1)), 11'h281, 40);
+      add_error(OP_WRITE, 73, destination, 11'h286, int'(rng.between(100, 300)));
+      wr_stall_length = int'(rng.between(500, 600));
+      wr_stall_armed = 1;
+      failed_read_end = 0;
+      cid = submit_copy(73, destination, ranges);
+      wait_completed(cid, 3000);
+      wr_stall_armed = 0;
+
+      command = model.lookup(cid);
+      foreach (command.error_status[i]) begin
+        if (command.error_status[i] == 11'h281)
+          read_error_at = command.error_time[i];
+        if (command.error_status[i] == 11'h286)
+          write_error_at = command.error_time[i];
+      end
+      if (failed_read_end <= wr_stall_from || failed_read_end >= wr_stall_until)
+        bench_fail($sformatf("q %0d: the failed READ's last beat was taken at cycle %0d, after the write stall of cycles %0d to %0d; read data waited for be_wr_",
+                             q, failed_read_end, wr_stall_from, wr_stall_until));
+      else if (write_error_at >= 0 && write_error_at <= read_error_at)
+        bench_fail($sformatf("q %0d: the WRITE error at cycle %0d came ahead of the READ error at %0d, so the trial does not test the order",
+                             q, write_error_at, read_error_at));
+      $display("write_hold: q %0d, failed READ's last beat at +%0d in a write stall of %0d cycles, WRITE error at +%0d",
+               q, failed_read_end - wr_stall_from, wr_stall_until - wr_stall_from, write_error_at - wr_stall_from);
+      expect_completion(cid, 11'h281, 0);
+      drain(3000);
+    end
+  endtask
+
+  // A Copy of q + 45 one-block chunks, with write data held for 600 cycles
+  // and be_req_ready high one cycle in four. Chunk q's READ fails. From its
+  // last beat on be_req_ready stays high, so requests already on their way
+  // leave at once, and none of the command's requests may come later than
+  // ERROR_STOP_CYCLES after that beat.
+  task automatic requests_after_read_error();
+    rd_latency_min = 2;
+    rd_latency_max = 2;
+    cpl_latency_min = 10;
+    cpl_latency_max = 10;
+    for (int q = 10; q <= 14; q++) begin
+      bit [63:0] source = 64'h400_0000 + 64'(4096 * q);
+      bit [63:0] destination = 64'h480_0000 + 64'(4096 * q);
+      range_t ranges[$];
+      bit [15:0] cid;
+      int early = 0;
+      int late = 0;
+      longint last = 0;
+
+      for (int k = 0; k < q + 45; k++)
+        ranges.push_back(range_of(source + 64'(8 * k), 1));
+      add_error(OP_READ, 74, source + 64'(8 * q), 11'h281, 2);
+      watch_nsid = 74;
+      watch_reads.delete();
+      watch_on = 1;
+      failed_read_end = 0;
+      be_req_period = 4;
+      be_req_open_on_error = 1;
+      be_wr_hold = 1;
+      cid = submit_copy(74, destination, ranges);
+      tick(600);
+      be_wr_hold = 0;
+      wait_completed(cid, 3000);
+      be_req_period = 0;
+      be_req_open_on_error = 0;
+      be_req_ready_pct = 100;
+      watch_on = 0;
+
+      foreach (watch_reads[i]) begin
+        if (watch_reads[i] <= failed_read_end)
+          early++;
+        if (watch_reads[i] > failed_read_end + ERROR_STOP_CYCLES)
+          late++;
+        last = watch_reads[i];
+      end
+      $display("write_hold: q %0d, %0d of %0d READs before the failed READ's last beat, %0d after, the last at +%0d", q,
+               early, q + 45, watch_reads.size() - early, last - failed_read_end);
+      if (failed_read_end == 0)
+        bench_fail($sformatf("q %0d: no READ failed", q));
+      else if (early == q + 45)
+        bench_fail($sformatf("q %0d: the failed READ's last beat was taken at cycle %0d, after every READ of the command had left; read data waited for be_wr_",
+                             q, failed_read_end));
+      if (late > 0)
+        bench_fail($sformatf("q %0d: %0d READs of a failed Copy left be_req_ more than %0d cycles after the failed READ's last beat, the last %0d cycles after it",
+                             q, late, ERROR_STOP_CYCLES, last - failed_read_end));
+      expect_completion(cid, 11'h281, q);
+      drain(3000);
+    end
+  endtask
+
+  task automatic run_write_hold();
+    set_enable(1);
+    read_error_in_write_stall();
+    requests_after_read_error();
+    copy_with_reads_first();
+    mixed_with_one_data_path();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -3228,6 +3493,18 @@ module tb_jocote_nce;
     ar_held = 0;
     slow_nsid = 0;
     slow_latency = 0;
+    be_wr_rule = WRITE_ANY;
+    reads_owing = 0;
+    be_req_period = 0;
+    be_req_open_on_error = 0;
+    wr_stall_armed = 0;
+    wr_stall_length = 0;
+    wr_stall_from = 0;
+    wr_stall_until = 0;
+    failed_read_end = 0;
+    watch_on = 0;
+    watch_nsid = 0;
+    last_transfer = 0;
     cid_next = 0;
     stray_next = 64'h0000_5000_0000_0000;
 
@@ -3305,6 +3582,7 @@ module tb_jocote_nce;
       "inject": watchdog_cycles = 300000;
       "resets": watchdog_cycles = 600000;
       "reuse": watchdog_cycles = 50000;
+      "write_hold": watchdog_cycles = 200000;
       default: watchdog_cycles = 500000;
     endcase
     case (test_name)
@@ -3316,6 +3594,7 @@ module tb_jocote_nce;
       "inject": run_inject();
       "resets": run_resets();
       "reuse": run_reuse();
+      "write_hold": run_write_hold();
       "random": run_random();
       default: bench_fail({"unknown test ", test_name});
     endcase
