@@ -69,7 +69,8 @@
       "+test=reuse",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=write_hold"
+      "+test=write_hold",
+      "+test=completion_hold"
     ],
     "timescale": "1ns/1ps"
   },

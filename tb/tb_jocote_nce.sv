@@ -247,6 +247,10 @@ module tb_jocote_nce;
   int hm_ids_seen[32];
   // fixed latency of the bursts that start at these lines
   int hm_slow_lines[bit [63:0]];
+  // command of each list line, where a test names it, and the last command seen on each ARID
+  bit [15:0] list_owner[bit [63:0]];
+  bit [15:0] arid_holder[int];
+
   task automatic host_memory_reset();
     hm_bursts.delete();
     hm_busy = 0;
@@ -270,6 +274,14 @@ module tb_jocote_nce;
       hm_last_ar = cycle;
       hm_last_arid = int'(hm_arid);
       hm_ids_seen[hm_arid]++;
+      if (list_owner.exists(first_line)) begin
+        bit [15:0] owner = list_owner[first_line];
+        if (arid_holder.exists(int'(hm_arid)) && arid_holder[int'(hm_arid)] != owner
+            && !model.lookup(arid_holder[int'(hm_arid)]).completed)
+          bench_fail($sformatf("list burst of cid %0h carries ARID %0d, the slot of cid %0h, whose completion has not left cq_",
+                               owner, hm_arid, arid_holder[int'(hm_arid)]));
+        arid_holder[int'(hm_arid)] = owner;
+      end
       if (hm_araddr[5:0] != 0)
         bench_fail($sformatf("ARADDR %h is not a multiple of 64", hm_araddr));
       if (hm_arlen > 63)
@@ -3446,6 +3458,58 @@ module tb_jocote_nce;
   endtask
 
   // ------------------------------------------------------------------
+  // completion_hold: slots while completions wait on cq_
+  // ------------------------------------------------------------------
+
+  function automatic bit [15:0] submit_named_dsm(int index);
+    range_t ranges[$] = '{range_of(64'h500_0000 + 64'(64 * index), 2)};
+    bit [63:0] address = write_dsm_list(ranges, -1);
+    bit [15:0] cid = submit_dsm_at(80, address, 1);
+    list_owner[address >> 6] = cid;
+    list_owner[(address + 15) >> 6] = cid;
+    return cid;
+  endfunction
+
+  task automatic wait_cq_valid(int limit);
+    longint stop = cycle + longint'(limit);
+    while (!cq_valid && cycle < stop)
+      tick(1);
+    if (!cq_valid)
+      bench_fail("no completion offered on cq_ while cq_ready is held low");
+  endtask
+
+  // The first command's completion waits on cq_ while NUM_CMDS + 6 more are
+  // offered. Every slot stays held until its completion leaves, so intake
+  // takes NUM_CMDS - 1 commands and two more into the skid, and no list
+  // burst may use the ARID of a command that has not completed.
+  task automatic run_completion_hold();
+    longint accepted;
+    set_enable(1);
+    cq_hold = 1;
+    accepted = sq_accepted;
+    void'(submit_named_dsm(0));
+    wait_cq_valid(1000);
+    for (int c = 1; c <= NUM_CMDS + 6; c++)
+      void'(submit_named_dsm(c));
+    tick(300);
+    if (sq_accepted - accepted != NUM_CMDS + 2)
+      bench_fail($sformatf("%0d entries taken while completions wait on cq_, expected %0d (%0d slots and the skid)",
+                           sq_accepted - accepted, NUM_CMDS + 2, NUM_CMDS));
+    expect_read(REG_STATUS, 32'(NUM_CMDS) << 8);
+    cq_hold = 0;
+    drain(3000);
+
+    // one completion waiting on cq_
+    cq_hold = 1;
+    void'(submit_named_dsm(NUM_CMDS + 7));
+    wait_cq_valid(1000);
+    tick(20);
+    expect_read(REG_STATUS, 32'h0000_0100);
+    cq_hold = 0;
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -3583,6 +3647,7 @@ module tb_jocote_nce;
       "resets": watchdog_cycles = 600000;
       "reuse": watchdog_cycles = 50000;
       "write_hold": watchdog_cycles = 200000;
+      "completion_hold": watchdog_cycles = 20000;
       default: watchdog_cycles = 500000;
     endcase
     case (test_name)
@@ -3595,6 +3660,7 @@ module tb_jocote_nce;
       "resets": run_resets();
       "reuse": run_reuse();
       "write_hold": run_write_hold();
+      "completion_hold": run_completion_hold();
       "random": run_random();
       default: bench_fail({"unknown test ", test_name});
     endcase
