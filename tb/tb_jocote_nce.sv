@@ -3343,7 +3343,9 @@ module tb_jocote_nce;
   // A Copy of q + 2 one-block chunks. Chunk 0's WRITE fails late, and
   // be_wr_ready falls as soon as its beats are in. The last chunk's READ
   // fails during that stall, ahead of the WRITE's completion, so its status
-  // is the command's.
+  // is the command's. The WRITE completes at least 200 cycles after its last
+  // beat because the failed READ ends up to about 150 cycles into the stall
+  // (at q = 16), and an earlier WRITE error would rightly win.
   task automatic read_error_in_write_stall();
     rd_latency_min = 3;
     rd_latency_max = 3;
@@ -3361,7 +3363,7 @@ module tb_jocote_nce;
       for (int k = 0; k < q + 2; k++)
         ranges.push_back(range_of(source + 64'(8 * k), 1));
       add_error(OP_READ, 73, source + 64'(8 * (q + 1)), 11'h281, 40);
-      add_error(OP_WRITE, 73, destination, 11'h286, int'(rng.between(100, 300)));
+      add_error(OP_WRITE, 73, destination, 11'h286, int'(rng.between(200, 300)));
       wr_stall_length = int'(rng.between(500, 600));
       wr_stall_armed = 1;
       failed_read_end = 0;
