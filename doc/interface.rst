@@ -56,8 +56,8 @@ Reset of one domain alone:
   port together with the core. The registers keep their values, apart from
   the counters, which live in the core domain and return to 0. A register
   access that is waiting for the core when the core enters reset completes with
-  SLVERR. New accesses to core registers complete with SLVERR until both
-  domains are out of reset.
+  SLVERR. New accesses to core registers complete with SLVERR while the core is
+  in reset, with the cycles that the register port section gives.
 * ``ctrl_rst_n`` alone returns the registers to their defaults. ``CTRL.ENABLE``
   becomes 0, so no new submission entry is accepted, and commands in flight run
   to completion. The register port accepts nothing while in reset.
@@ -368,15 +368,24 @@ Completion port
 Each accepted command completes exactly once, after every request that it
 issued has ended. Completions of different commands may come in any order.
 
-The status of a command is its first error in time, else success. A backend
-error counts at the cycle its ``be_cpl_`` transfer (or the last ``be_rd_`` beat
-of a failed READ) is taken. An error that the walker finds itself (a bad range,
-a carry, an illegal walker state) travels with the walker's done mark, so it
-counts only once the walker has discarded the rest of the command's ranges,
-which is after the last beat of the command's range list has arrived. A
-backend error that arrives in between therefore wins. Once a command has an
-error, no further request is issued for it; requests already issued run to
-their end. The chunks of a failed Copy whose READ succeeded are still written.
+The status of a command is its first error in time, else success. A
+``be_cpl_`` error counts at the cycle its transfer is taken. A failed READ's
+error counts 2 cycles after its last ``be_rd_`` beat is taken, and up to 10
+cycles after it while the staging bank serves the drain's reads or the
+``tag_cmd`` port is busy. So a ``be_cpl_`` error taken in the same cycle as a
+failed READ's last beat, or up to 12 cycles after it, may count first. Two
+errors of one command taken further apart, and two errors of the same kind,
+count in the order in which they were taken. An error that the walker finds
+itself (a bad range, a carry, an illegal walker state) travels with the
+walker's done mark, so it counts only once the walker has discarded the rest
+of the command's ranges, which is after the last beat of the command's range
+list has arrived. A backend error that arrives in between therefore wins.
+
+Once a command's error counts, the walker issues no further request for it.
+Requests that it issued before the error reached it still leave ``be_req_``:
+at most 6 of them, and with ``be_req_ready`` high none later than 6 cycles
+after the error counts. Requests already issued run to their end, and the
+chunks of a failed Copy whose READ succeeded are still written.
 
 The counters CPL_COUNT and ERR_COUNT count completions as they are transferred
 on ``cq_``, and read the new value from the second ``core_clk`` cycle after the
@@ -401,7 +410,13 @@ a failed chunk and the first range that was not issued in full.
 
 Completion latency: with ``cq_ready`` high and no other completion waiting, the
 completion of a command whose last request ends on ``be_cpl_`` is seen on
-``cq_valid`` at most 7 cycles after the ``be_cpl_`` transfer.
+``cq_valid`` at most 7 cycles after the ``be_cpl_`` transfer. When the walker
+is still taking the command's ranges at that transfer (ranges of length 0,
+or ranges discarded after an error), the bound counts from the walker's done
+mark instead, which follows the command's last range. The walker takes one
+such range per cycle once the list's beats have arrived, so a DSM of one range
+and 255 empty ones completes about 255 cycles after its only ``be_cpl_``
+transfer.
 
 Where requests meet
 -------------------
@@ -465,7 +480,8 @@ in each case:
      - The write is served first.
    * - Core registers
      - an access and a core reset
-     - The access completes with SLVERR.
+     - The access completes with SLVERR if the core is in reset during its
+       fourth to sixth ``core_clk`` cycle (Register port), else with OKAY.
    * - Register values between the clocks
      - a ``ctrl_clk`` write and the ``core_clk`` logic that reads it
      - ``CTRL.ENABLE`` reaches intake one ``core_clk`` cycle after the
@@ -545,8 +561,15 @@ the table read 0, and writes to them are ignored.
      - Bits 15:0: illegal walker states seen, saturating
 
 Registers marked core are read from, or written into, the ``core_clk`` domain.
-Such an access ends with SLVERR, and has no effect, when the core domain is in
-reset or has been reset since the access began. The other registers answer in
+With no other access in progress, a core access reaches the core at the fifth
+``core_clk`` edge after its handshake (for a write, the later of the address
+and data handshakes), and its response is offered on ``csr_b`` or ``csr_r``
+8 ``core_clk`` cycles after the handshake. The access ends with SLVERR, and
+has no effect, when the core domain is in reset during any of the fourth to
+sixth ``core_clk`` cycles after the handshake (the domain is in reset from 3
+cycles after ``core_rst_n`` falls until 3 or 4 cycles after it rises).
+Otherwise it ends with OKAY, with the value read, even when the core enters
+reset before the response reaches the port. The other registers answer in
 every case. Reads of WALK_INJECT are answered by the register port from its
 own copy, as for ID and CTRL, also while the core is in reset; only a write
 with ``csr_wstrb[0]`` set is a core access. A write to WALK_INJECT with

@@ -264,7 +264,7 @@ L + 7 must stay at or below 128, so the rate holds for L up to about 120
 cycles.
 
 The ring feeds the walker one entry per cycle. The fetch keeps up to 8 KiB
-(512 entries) of reads outstanding and fills the 512-entry ring as far ahead as
+(512 entries) of read data due and fills the 512-entry ring as far ahead as
 space allows, so the rate holds while the host-memory latency H plus the
 burst and pipeline slack (about 100 entries) stays within the ring, that is
 for H up to about 400 cycles.

@@ -24,7 +24,7 @@ package nce_model_pkg;
   // Two error events closer than this many cycles at the ports may be taken
   // in either order, because the block's internal paths from be_rd_ and
   // be_cpl_ differ in length.
-  localparam longint ORDER_WINDOW = 16;
+  localparam longint ORDER_WINDOW = 12;
 
   // Cycles from the later of the list's last beat and the command's last
   // request to the walker's done mark in the merger, besides one cycle per
