@@ -15,7 +15,7 @@ ORFS synthesis and the project's own Tcl stages.
 | Release | Commit | Rebuild | State |
 |---|---|---|---|
 | 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
-| 1.1 | not yet released | `make signoff` on main | in preparation: built to the clock trim, not signed off |
+| 1.1 | not yet released | `make signoff` on main | in preparation: mended RTL on the mirrored floorplan, not signed off |
 
 Release 1.0 is the signed-off block: `signoff run signoff/jocote_nce.toml
 --release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna,
@@ -26,9 +26,28 @@ with their sums and the known limitations. At that commit the Makefile's
 default thread count was 8, so the rebuild names the 14 that the release
 was built with.
 
-Main carries release 1.1, which is not signed off yet. It keeps the frozen
-RTL (a3cb2be) and the locked outline, and changes the layout so that the
-tile may place the block in R0, MX, MY or R180:
+Main carries release 1.1, which is not signed off yet. Its RTL is release
+1.0's (a3cb2be) with three mends of behaviour at the ports, which release
+1.0 has as defects (Known limitations):
+
+- Read data never waits on write data. The drain's queue of finished Copy
+  chunks holds 65 entries, one more than the staging segments, so the block
+  takes every beat of the READs that it issued whatever `be_wr_` does. A
+  backend that takes write beats only while it owes no read data hung
+  release 1.0.
+- A failed READ's error reaches the merger 2 to 10 cycles after its last
+  beat, so the walker stops the command's requests at once. In release 1.0
+  it waited behind the finished READs until `be_wr_` moved.
+- A command slot is held until `cq_` has taken its completion. Release 1.0
+  freed it when the completion entered the port's output register, so
+  STATUS read IDLE and a new command could reuse the slot's AXI ID while two
+  completions still waited on `cq_`.
+
+The testbench's `write_hold` and `completion_hold` runs fail on release
+1.0's RTL and pass on main's, and the rates and the latency are unchanged
+(871 and 874 beats per 1000 cycles, 1000 deallocates per 1000 cycles,
+latency 6). The layout changes so that the tile may place the block in R0,
+MX, MY or R180:
 
 - Every west and east signal pin is on M4 and every north and south pin on
   M5, on the platform's tracks, and the M9 supply pins stand half a pitch
@@ -46,19 +65,19 @@ tile may place the block in R0, MX, MY or R180:
   moves other nets to clear markers at new cells (Known limitations).
 - `make signoff` is the whole build at the release thread count (14).
 
-The table below gives release 1.0's figures. Release 1.1's build has reached
-the clock trim: the floorplan, placement (+14.3 ps setup with ideal clocks),
-clock tree, global route (no overflow) and detailed route (no router marker,
-no antenna violation) ran on the new floorplan, and the mirror check passes
-in all four orientations on an abstract of its pins and power grid. The
-clock trim's route did not end clean with the other nets' guides held back
-(90 fixed markers); with every guide it routes clean, and its rounds took
-the window from 324 leaves outside to 14, but its late-leaf repairs (a
-removal that undershot the early end, swaps for a BUFx4 that made leaves
-later) left 3 and then 11 outside. The trim now times each delay cell and
-no longer swaps one for a BUFx4; the stage has to run again. There is no final database, sign-off run or
-hand-off view of 1.1 yet, and the committed views under handoff/ are release
-1.0's (Release 1.1 build, and Floorplan and pin study, under runs/).
+The table below gives release 1.0's figures. Release 1.1's layout has been
+built once, from the frozen RTL, up to the clock trim: the floorplan,
+placement, clock tree, global route (no overflow) and detailed route (no
+router marker, no antenna violation) ran on the new floorplan, and the
+mirror check passes in all four orientations on an abstract of its pins and
+power grid. The clock trim's rounds took the window from 324 leaves outside
+to 14, but its late-leaf repairs left 3 and then 11 outside, and the trim
+was changed and has to run again. Each round of the clock trim and of the
+timing ECO, and each of their routes, now runs in an OpenROAD session of its
+own. The mended RTL has not yet been laid out. There is no final database,
+sign-off run or hand-off view of 1.1 yet, and the committed views under
+handoff/ are release 1.0's (Release 1.1 build, and Floorplan and pin study,
+under runs/).
 
 ## Targets and results of release 1.0
 
@@ -143,7 +162,22 @@ checkout sits on a small disk.
   shift check runs in Verilator, which has no unknown values.
 - The SRAM views are typical only, so timing around the macros is derated by
   10% and its figures are estimates.
-- Two mutants survive the bench (29 of 30 and 19 of 20 are caught, against
+- Release 1.0 has three defects at the ports that main mends: a Copy hangs
+  when the backend takes write beats only while it owes no read data (or
+  only between READs), a failed READ's error is taken late while write data
+  is held so that a later `be_cpl_` error can become the status and more
+  READs are issued, and a slot is freed when its completion enters the
+  `cq_` output register rather than when `cq_` takes it.
+- Three mutants survive the bench on main (29 of 30 and 18 of 20 are
+  caught; the sign-off draw's 27 and 109 in the fetch, and 95 in the
+  ingest). Mutant 95 removes the ingest's hold
+  of a READ's last beat while the previous result is still offered. With
+  the drain's 65-entry queue and the merger's failed-read register both
+  always taking a result in the cycle it is offered, and at least 8 beats
+  between two last beats, the hold can no longer act, so no test at the
+  ports can see the mutant. This rests on that reasoning; no proof was
+  written.
+- Release 1.0: two mutants survive the bench (29 of 30 and 19 of 20 are caught, against
   bars of 26 and 14). The three that changed a round-robin preference are
   caught by the latency run's arbitration trials (tag-segment port, backend
   request arbiter) and by the workload's floor of 800 beats per 1000 cycles
@@ -183,16 +217,16 @@ checkout sits on a small disk.
   (from its fourth iteration the router repairs a marker by routing again
   every net in it that has guides), but holding the other nets' guides
   back left 90 markers that no later route could clear on the first clock
-  trim of release 1.1, and a second detailed route in one session does
-  not read the design again, so it cannot mend them (Release 1.1 build,
-  Clock trim and ECO routes). Each ECO route therefore runs once with
-  every guide, reports the nets that it moved beyond its list, and fails
-  the stage on any router violation, marker or net without wires. The
-  clock trim's and the timing ECO's later rounds route in the same session
-  as their first, so a stale wire there would be seen only by sign-off's
-  LVS; running each round in a session of its own has not been done. Opens
-  are checked by the router's own connectivity check on the nets that it
-  routed and by that count; there is no geometric open check of the
-  project's own. The router rewrites the wire data of some clock nets that
-  it does not route (342 in a trial), with the same points and vias; the
-  stage counts them apart and the cause is not known.
+  trim of release 1.1 (Release 1.1 build, Clock trim and ECO routes). Each
+  ECO route therefore runs once with every guide, reports the nets that it
+  moved beyond its list, and fails the stage on any router violation,
+  marker or net without wires. A second detailed route in one OpenROAD
+  session does not read the design again, so each round of the clock trim
+  and the timing ECO, and each route, runs in a session of its own; the
+  detailed-route stage's antenna repair, which has not had to act, still
+  routes again in its own session. Opens are checked by the router's own
+  connectivity check on the nets that it routed and by that count; there is
+  no geometric open check of the project's own. The router rewrites the
+  wire data of some clock nets that it does not route (342 in a trial),
+  with the same points and vias; the stage counts them apart and the cause
+  is not known.
