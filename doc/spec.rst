@@ -104,11 +104,13 @@ posts the completion, and the slot is freed once ``cq_`` has taken it.
 
 A Copy chunk also takes one staging segment per block. The READ's beats go
 into the staging buffer; at the last beat the ingest passes the tag to the
-drain, which reads ``tag_seg`` and ``tag_cmd``, computes the destination LBA
-(SDLBA plus the offset held in the tag entry), issues the WRITE, streams the
-beats out and frees each segment after its last beat. The WRITE's completion
-counts the chunk. A READ that ends in error frees its segments, issues no WRITE
-and counts the chunk with that error.
+drain. The drain's queue holds 65 tags, because every waiting chunk but the
+one being written holds at least one of the 64 segments, so read data never
+waits on the write stream. The drain reads ``tag_seg`` and ``tag_cmd``,
+computes the destination LBA (SDLBA plus the offset held in the tag entry),
+issues the WRITE, streams the beats out and frees each segment after its last
+beat. The WRITE's completion counts the chunk. A READ that ends in error frees
+its segments, issues no WRITE and counts the chunk with that error.
 
 Memories
 --------
