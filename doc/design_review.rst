@@ -239,3 +239,45 @@ stage's abstract.
        past a multiple of 0.216 um, so one tile pattern meets every
        orientation.
      - Mirror report (supply pin lines), Jocote-NCE integration notes, Power
+
+Cases at the ports after release 1.0
+------------------------------------
+
+Three cases failed at the ports on release 1.0's RTL, each with its own
+bench run that fails there (Read data, error and slot mends, under runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A backend that takes write beats only while it owes no read data (or
+       only between READs) hangs a Copy: once nine finished READs wait for
+       their WRITEs, ``be_rd_ready`` falls and waits on ``be_wr_``.
+     - high
+     - The drain's queue holds 65 chunks, one more than the staging
+       segments, so the ingest's result is always taken.
+     - ``write_hold`` (both backends)
+   * - D2
+     - With write data held, a failed READ's error waits behind finished
+       READs, so a later ``be_cpl_`` error becomes the status and the
+       walker issues more READs of the failed command.
+     - medium
+     - The same queue; the error reaches the merger 2 to 10 cycles after the
+       READ's last beat, and the interface gives the order window.
+     - ``write_hold`` (inputs a and b)
+   * - D3
+     - With ``cq_ready`` low, a slot goes back to intake when its completion
+       enters the two-entry ``cq_`` output register: twelve entries are taken
+       where ten may be (eight slots and the submission skid), STATUS reads
+       IDLE, and a new command's burst carries the ARID of a waiting
+       completion.
+     - medium
+     - Each output register entry carries its slot, which is freed when
+       ``cq_`` takes the entry.
+     - ``completion_hold``
