@@ -95,8 +95,18 @@ core at the fifth ``core_clk`` edge after its handshake, and a core domain
 reset in effect during any of the fourth to sixth cycles after the handshake
 turned its response into SLVERR.
 
+Synthesis and gate level
+------------------------
+
+ORFS synthesis of the mended RTL gives 63,698 cells and 23,216 um2 (release
+1.0: 61,281 cells). The drain's queue of 65 seven-bit entries with its
+one-hot pointers is most of the difference. ``signoff run --only gatesim``
+passed all twelve runs on the synthesized netlist (``synth/test=...``, 12
+of 12). Its item on the final netlist could not run, since no final
+database exists yet, so the check as a whole stands as an error there.
+
 Not run
 -------
 
-The mended RTL has not been through gate-level simulation, equivalence or
-layout in this record. The Release 1.1 build record continues with it.
+Equivalence and every layout check of the mended RTL are not in this
+record. The Release 1.1 build record continues with the layout.
