@@ -147,7 +147,7 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/detail_route.md5
 ECO_ROUTE = (for attempt in 1 2 3 4 5 6 7 8; do \
     rm -f $(BUILD)/$(1).retry; \
     if $(ORFS) run BUILD_DIR=$(BUILD) RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl \
-      RUN_LOG_NAME_STEM=$(subst /,_,$(1))_route$$attempt ECO_STEM=$(1) $(2); then exit 0; fi; \
+      RUN_LOG_NAME_STEM=$(subst /,_,$(1))_route$${attempt} ECO_STEM=$(1) $(2); then exit 0; fi; \
     test -f $(BUILD)/$(1).retry || exit 1; \
   done; exit 1)
 
@@ -160,7 +160,7 @@ ECO_ROUNDS = rm -rf $@ $(BUILD)/$(1); \
       RUN_LOG_NAME_STEM=$(1)_round$$round ECO_ROUND=$$round || exit 1; \
     if [ -f $@ ]; then break; fi; \
     if [ ! -f $(BUILD)/$(1)/round$${round}_routed.odb ]; then \
-      $(call ECO_ROUTE,$(1)/round$$round) || exit 1; \
+      $(call ECO_ROUTE,$(1)/round$${round}) || exit 1; \
     fi; \
   done; \
   test -f $@

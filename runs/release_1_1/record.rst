@@ -239,9 +239,8 @@ to iteration 1: 184 markers) then moved 20 delay cells under markers,
 destroyed their nets' wires, disconnected and connected again each of
 their pins, and routed again: all 23 markers of the moved cells' nets
 stood at their old positions after the second route's first iteration
-(361 markers in all, 171 at the first route's positions). Running each
-round's route in a session of its own is therefore needed and has not
-been done.
+(361 markers in all, 171 at the first route's positions). Each round and
+each route now runs in a session of its own (Second build, below).
 
 The timing ECO that followed the two-round trim, on the database with the
 three leaves outside, was stopped in its first route: its hold repair found
@@ -296,6 +295,67 @@ database with one unlisted net's wire destroyed, on the short above, and on
 a log without a violation count. Fewer new cells in crowded rows would mean
 fewer such markers; the placement of delay cells (two sites clear of their
 neighbours, nearest free spot within 12 um) is unchanged from release 1.0.
+
+Second build: the mended RTL
+----------------------------
+
+The stages ran again from synthesis on the mended RTL (Read data, error and
+slot mends), with ``make clock-trim`` at 14 threads, on a new machine with an
+empty build folder. Each round of the clock trim and of the timing ECO now
+runs in an OpenROAD session of its own, and so does each round's route
+(``flow/eco_route.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First build (frozen RTL)
+     - Second build (mended RTL)
+   * - Synthesis, cells
+     - 
+     - 63,698 (23,216 um2)
+   * - Placement, setup with ideal clocks
+     - +14.3 ps
+     - +4.4 ps, design area 25,222 um2 (52%)
+   * - Clock tree: hold buffers, SS setup / hold, FF hold
+     - 4.15%, +0.9 / +7.4, +3.6 ps
+     - 4.36%, +1.0 / +9.4, +5.0 ps
+   * - Global route: overflow, setup, hold
+     - 0, +0.4, -1.8 ps
+     - 0, +0.5, +2.9 ps (426 hold buffers, stopped at the 0.5% limit)
+   * - Detailed route: violations by iteration
+     - 29786, 5985, 4957, 340, 49, 1, 1, 0 (1 h 10 min)
+     - 31422, 6073, 5226, 295, 4, 1, 1, 0 (40 min)
+   * - Wire length, vias
+     - 733,733 um, 804,729
+     - 756,633 um, 842,271
+   * - Window before the trim (``core_clk``, SS, extracted)
+     - 257.7 to 311.4 early, 305.5 to 363.5 late, 324 of 1,284 outside
+     - 259.7 to 302.9 early, 304.8 to 353.7 late, 187 of 1,296 outside
+
+``ctrl_clk`` read 275.6 to 290.2 early and 319.3 to 337.4 late before the
+trim. The first round put 346 delay cells in front of early leaves (the
+first build: 631), removed or sized up 17 late ones and slowed 2 in place,
+and handed 709 nets to the route. The farthest delay cell stands 9.9 um
+from its leaf.
+
+The route session stopped twice with DRT-1231 on a pin of a net that was
+not in its list: on the scan-enable pins of two fetch flops, whose nets the
+router had started to route again in its first iteration, and then on a
+scan input of the command table in the third iteration. None of the three
+flops has a new cell near it. The stage ripped up the named nets and routed
+again in a new session; the pins whose nets were ripped up routed without
+error there. Each such stop costs a route from its first iteration.
+
+The third route session ended clean: 291, 64, 43, 0 over four iterations
+in 16 minutes, with 712 nets listed (the first round's 709 and the three
+ripped up), no marker and no antenna violation. Beyond its list it routed
+52 nets again and wrote 2,161 again with the same points and vias (the
+first build's first round: 224 and 1,709). The second round measured, on
+extracted parasitics, ``core_clk`` at 269.7 to 300.3 ps early and 316.1 to
+348.1 ps late, skew 78.4 ps, with one leaf driver 0.3 ps below 270 ps
+(``u_drain.g_landing[2].g_slice[1].u_gate.u_icg_split1``); ``ctrl_clk`` was
+unchanged.
 
 What was not run
 ----------------
