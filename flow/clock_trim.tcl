@@ -296,8 +296,10 @@ foreach leaf $leaves {
   set late [expr {$late + $root($clock)}]
   if {$late > $window_high} {
     # A delay cell in front of the leaf, of the tree stage or an earlier
-    # round, is removed if the early end stays in the window, or else the
-    # leaf driver goes one size up. The cell's own delay is measured: the
+    # round, is removed if the early end stays at the aim, or else the leaf
+    # driver goes one size up. Removals judged at 270 ps left early ends
+    # between 270 and 275 ps on the second build, and the next round put a
+    # delay cell back in front of each. The cell's own delay is measured: the
     # table's means read 23 ps for a BUFx2 that took 35 ps from the early
     # end of the read skid's gate, which then ended at 262.3 ps, below the
     # window, in the first trim of the mirrored floorplan. A swap for a
@@ -310,7 +312,7 @@ foreach leaf $leaves {
     set master [[ord::get_db] findMaster [resized_master [[$inst getMaster] getName] 1]]
     if {([string match clock_trim_* [$driver getName]] || [string match clock_pad_* [$driver getName]])
         && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2
-        && $early - [lindex [pad_delay $driver] 0] >= 270.0} {
+        && $early - [lindex [pad_delay $driver] 0] >= $window_low} {
       set target $driver
       set upstream [[$target findITerm A] getNet]
       set output [[$target findITerm Y] getNet]
@@ -364,7 +366,22 @@ foreach leaf $leaves {
       }
     }
   }
-  if {$choice eq ""} continue
+  # A leaf whose late end has no room for the smallest delay cell is
+  # slowed in place: on the second build one stayed at 269.7 ps early
+  # because a BUFx2 would have taken its late end from 326.2 to about 349 ps.
+  if {$choice eq ""} {
+    lassign [slow_in_place $inst] nets slowed_early slowed_late steps
+    if {[llength $steps]} {
+      puts $trim_report [format "round %d: %s early %.1f late %.1f, no delay cell fits, slowed in place (%s): early %.1f late %.1f" \
+        $round [$inst getName] $early $late [join $steps ", "] $slowed_early $slowed_late]
+      lappend changed {*}$nets
+      incr slowed
+    } else {
+      puts $trim_report [format "round %d: %s early %.1f late %.1f, no delay cell fits and no slower cell" $round [$inst getName] $early $late]
+      incr blocked
+    }
+    continue
+  }
   set nets [pad_input $inst [input_of $inst] $choice clock_trim_pad_$pad_count]
   set pad [$block findInst clock_trim_pad_$pad_count]
   if {$pad ne "NULL"} {
