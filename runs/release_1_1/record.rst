@@ -357,6 +357,21 @@ extracted parasitics, ``core_clk`` at 269.7 to 300.3 ps early and 316.1 to
 (``u_drain.g_landing[2].g_slice[1].u_gate.u_icg_split1``); ``ctrl_clk`` was
 unchanged.
 
+The later rounds undid each other. Round 2 removed the delay cells of five
+leaves above 345 ps, judging each removal against 270 ps, and added 12
+cells (route: 30 nets, 2 routed again beyond the list); the removals left
+those leaves between 271.9 and 274.9 ps early, so round 3 put a delay cell
+back in front of each (route: 10 nets), and the stage ended where round 1
+had: 269.7 to 300.3 ps early, 316.1 to 348.1 ps late, skew 78.4 ps, one
+leaf 0.3 ps early. That leaf was never changed: at 326.2 ps late it had
+18.8 ps of room to the 345 ps aim, less than the smallest delay cell, and
+the trim then did nothing. A removal is now judged against the 275 ps aim,
+and a leaf with no room for a delay cell is slowed in place (regular-Vt
+flavour, then one size down), as one without free space already was. The
+trim runs again with these rules. The build took 2 h 59 min from synthesis
+to the end of the trim, and the trim about 1 h 26 min of it, of which the
+first route's three sessions took 45 minutes.
+
 What was not run
 ----------------
 
