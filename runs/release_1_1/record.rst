@@ -372,16 +372,65 @@ trim runs again with these rules. The build took 2 h 59 min from synthesis
 to the end of the trim, and the trim about 1 h 26 min of it, of which the
 first route's three sessions took 45 minutes.
 
+The trim with these rules ran again from the routed database (1 h 24 min).
+Its first round put in 346 delay cells, sized up or removed 16 and slowed
+61 leaves in place, most of them 271 to 275 ps early with too little late
+room for a BUFx2; its route stopped twice with DRT-1231 on the same two
+pins as before and then ended clean (720 nets, 251 routed again beyond the
+list). After it ``core_clk`` read 271.2 to 300.3 ps early and 316.1 to
+350.0 ps late, skew 78.8 ps. The second round (14 delay cells, 7 sized up,
+53 nets) brought the early end to 275.0 ps and left the read skid's gate
+``u_fetch.u_r_skid.g_slice[2].u_gate1.u_icg_split1`` at 350.1 ps late,
+with no room to size it. The third round only slowed two leaves in place,
+and here the measured effect had the wrong sign: the input port's gate
+``u_ingest.u_port.g_slice[3].u_gate0.u_icg_split1``, taken from
+``ICGx4_ASAP7_75t_L`` to ``ICGx4_ASAP7_75t_R``, timed at 286.4 ps early on
+the parasitics of the round before, but the next extraction put its flops
+at 269.5 ps, 5.5 ps earlier than before the swap. The saved database holds
+the swap; why the extracted arrival fell was not found. The stage ended
+with 2 leaf drivers outside the window (269.5 ps early, 350.1 ps late) and
+skew 80.6 ps, so the trim still misses the window on this build, by 0.5
+and 0.1 ps.
+
+Timing ECO, final stage and a trial sign-off on the first trim's database
+------------------------------------------------------------------------
+
+While the trim ran again, the timing ECO, the final stage, the project's
+checks and a sign-off run were tried on a copy of the first trim's
+database (the one with a leaf 0.3 ps early), in a scratch checkout, with
+6 threads for the ECO and the final stage. These figures are of that
+database and not of the release; they show how the later stages behave on
+the mended RTL.
+
+.. code-block:: text
+
+   before: setup slow -5.1 fast 170.7, hold slow -16.1 fast -8.3 ps, 12 slew, 0 capacitance violations
+   round 1: 786 new cells, 2 resized, 1572 nets routed again
+   round 1 route: 1572 nets listed, no router markers, 0 antenna nets; beyond the list 151 nets routed again and 5 written again
+   after round 1: setup slow 16.3 fast 170.5, hold slow 11.6 fast 3.8 ps, 0 slew, 0 capacitance violations
+
+Hold repair added 785 buffers, under its 1% limit, and one round met every
+figure, so the second session only measured and wrote the stage's
+database. The route ended clean in its own session (1313, 204, 141, 0
+by iteration) with 151 nets routed again beyond its list, against 543 in
+release 1.0's timing ECO. The ECO took 51 minutes and the final stage 5.
+
+The project's checks on that final database: hold buffers 5.08% of the
+standard-cell area, SLVT 7.40% of the cells, 16 scan chains shifting, no
+unknown control output after reset, and the floorplan check passing. The
+final clock report fails on the three flops of the leaf left early by the
+trim (269.7, 269.7 and 270.0 ps), with ``core_clk`` at 269.7 to 300.3 ps
+early and 316.1 to 348.7 ps late, skew 79.0 ps, and ``ctrl_clk`` at 275.6
+to 292.4 and 319.3 to 337.4 ps, skew 61.8 ps.
+
 What was not run
 ----------------
 
-The clock trim with the measured delay-cell removal had not completed in
-this record, so the timing ECO, the final stage, the project's own checks on the final database, the final
-clock report, the hand-off views (LEF, Liberty, SDC, pin table and
-insertion report of 1.1), the mirror check on the final abstract and the
-sign-off run did not run on this build. The figures above are those of the
-stages that ran: no insertion window, skew, WNS or hold at sign-off, IR
-drop, DRC, routing check, hold-buffer share, SLVT share or power exists yet
-for release 1.1, so the before-and-after table against release 1.0 is not
-written. The full build from a clean checkout (``make signoff``) has not
-been run.
+The release database was not built: the trim with its latest rules ended
+outside the window (above), and the timing ECO, the final stage, the
+project's checks and sign-off ran only on the copy of the first trim's
+database described above. The hand-off views (LEF, Liberty, SDC, pin table
+and insertion report of 1.1), the mirror check on the final abstract, the
+sign-off run under ``--release`` and the ``--record`` run were not run, so
+the before-and-after table against release 1.0 is not written. The full
+build from a clean checkout (``make signoff``) has not been run.
