@@ -65,17 +65,19 @@ MX, MY or R180:
   moves other nets to clear markers at new cells (Known limitations).
 - `make signoff` is the whole build at the release thread count (14).
 
-The table below gives release 1.0's figures. Release 1.1's layout has been
-built once, from the frozen RTL, up to the clock trim: the floorplan,
-placement, clock tree, global route (no overflow) and detailed route (no
-router marker, no antenna violation) ran on the new floorplan, and the
-mirror check passes in all four orientations on an abstract of its pins and
-power grid. The clock trim's rounds took the window from 324 leaves outside
-to 14, but its late-leaf repairs left 3 and then 11 outside, and the trim
-was changed and has to run again. Each round of the clock trim and of the
-timing ECO, and each of their routes, now runs in an OpenROAD session of its
-own. The mended RTL has not yet been laid out. There is no final database,
-sign-off run or hand-off view of 1.1 yet, and the committed views under
+The table below gives release 1.0's figures. Release 1.1 has no final
+database yet. Its layout was built from synthesis on the mended RTL to the
+clock trim: placement, clock tree, global route (no overflow) and detailed
+route (no router marker, no antenna violation) ran on the new floorplan,
+and the mirror check passes in all four orientations on an abstract of its
+pins and power grid. Each round of the clock trim and of the timing ECO,
+and each of their routes, runs in an OpenROAD session of its own. The trim
+ended with 2 of 1,296 leaf drivers outside the window, by 0.5 ps early and
+0.1 ps late, and skew 80.6 ps, so it has to be mended and run again. On a
+copy of an earlier trim's database (one leaf 0.3 ps early) the timing ECO
+met setup and hold at both corners in one round (+16.3 and +11.6 ps at SS,
++3.8 ps hold at FF), and the project's checks passed apart from the clock
+window; those figures are not a release's. The committed views under
 handoff/ are release 1.0's (Release 1.1 build, and Floorplan and pin study,
 under runs/).
 
