@@ -297,3 +297,48 @@ each run that decided something is in the file named in the last column.
      - 0 router markers
      - 
      - release_1_1/record.rst
+   * - Release 1.1, mended RTL, global route
+     - global route with repair (hold repair stopped at 426 buffers)
+     - +0.5 (SS)
+     - 0
+     - +2.9
+     - 0
+     - not run
+     - 26,224
+     - release_1_1/record.rst
+   * - Release 1.1, mended RTL, detailed route
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 26,224
+     - release_1_1/record.rst
+   * - Release 1.1, mended RTL, clock trim (removal at 270 ps)
+     - clock trim rounds 1 to 3 (core_clk 1 leaf driver 0.3 ps early)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+     - release_1_1/record.rst
+   * - Copy of that trim's database: timing ECO and final stage
+     - final database (trial, not a release)
+     - +16.3 (SS), +170.5 (FF)
+     - 0
+     - +11.6 (SS), +3.8 (FF)
+     - 0
+     - 0 router markers
+     - 
+     - release_1_1/record.rst
+   * - Release 1.1, mended RTL, clock trim (removal at 275 ps, slowing without late room)
+     - clock trim rounds 1 to 3 (core_clk 2 leaf drivers outside the window)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+     - release_1_1/record.rst
