@@ -423,6 +423,27 @@ trim (269.7, 269.7 and 270.0 ps), with ``core_clk`` at 269.7 to 300.3 ps
 early and 316.1 to 348.7 ps late, skew 79.0 ps, and ``ctrl_clk`` at 275.6
 to 292.4 and 319.3 to 337.4 ps, skew 61.8 ps.
 
+``signoff run signoff/jocote_nce.toml -j 8`` on that copy (37 minutes)
+ended SIGNOFF FAIL with 27 checks passed. Three failed. ``rebuilt`` failed
+because no hand-off view had been built. ``faults`` failed because the late
+clock pin's check fails without its fault on a database whose window
+already fails. ``record`` failed because runs/signoff.csv holds release
+1.0's figures. Everything else passed, including:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   setup_slack_func_SS_ns 0.016405   hold_slack_func_SS_ns 0.011643
+   setup_slack_func_FF_ns 0.169953   hold_slack_func_FF_ns 0.00381
+   ir_drop_pct 0.92   power_mw 127.7   cell_area_um2 11460.8   wire_length_um 757838
+
+
 What was not run
 ----------------
 
