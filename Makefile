@@ -155,7 +155,7 @@ ECO_ROUTE = (for attempt in 1 2 3 4 5 6 7 8; do \
 # changes between them. A round that finds nothing to change, or the last,
 # which only measures, writes the stage's database.
 ECO_ROUNDS = rm -rf $@ $(BUILD)/$(1); \
-  for round in 1 2 3 4; do \
+  for round in 1 2 3 4 5; do \
     $(ORFS) run BUILD_DIR=$(BUILD) RUN_SCRIPT=$(ROOT)/flow/$(1).tcl \
       RUN_LOG_NAME_STEM=$(1)_round$$round ECO_ROUND=$$round || exit 1; \
     if [ -f $@ ]; then break; fi; \
@@ -361,6 +361,11 @@ reset-xcheck:
 BAD = $(CHECKS_WORK)/bad
 test-own-checks:
 	$(MAKE) --no-print-directory -k test-hold-buffers test-vt-mix test-scan-shift test-reset-xcheck
+
+# The ECO stages' wire check, on the stage database that it guards
+.PHONY: test-require-wires
+test-require-wires: $(BUILD)/5_4_clock_trim.odb
+	FLOW_DIR=$(ROOT)/flow CHECK_ODB=$< $(CHECK_TCL) $(ROOT)/tests/cases/bad_wires.tcl
 
 test-hold-buffers:
 	@mkdir -p $(BAD)

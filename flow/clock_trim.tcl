@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] eco.tcl]
 # (eco_route.tcl), and the next round reads its result. The last round
 # only measures.
 set round $::env(ECO_ROUND)
-set last_round 4
+set last_round 5
 if {$round == 1} {
   load_stage_corners 5_3_route_eco
 } else {
@@ -164,8 +164,10 @@ proc leaf_timing {inst} {
 # An early leaf with no free row space near it is slowed where it stands.
 # The leaf, then a tree-stage delay cell that feeds it alone, go to the
 # regular-Vt flavour of the same cell: footprint and pins are the same, so no
-# wire changes and no neighbour moves. Then the leaf goes one size down,
-# which only shrinks it, and its nets are routed again. Each step is timed
+# neighbour moves. Then the leaf goes one size down, which only shrinks it.
+# The nets of every swapped cell are routed again: the incremental global
+# route drops their detailed wires, even for a swap of flavour alone. Each
+# step is timed
 # on the parasitics extracted last; a step that takes the late end over the
 # window is undone. Returns {nets early late steps}.
 proc slow_in_place {inst} {
@@ -200,14 +202,47 @@ proc slow_in_place {inst} {
     set early $step_early
     set late $step_late
     lappend done "[$target getName] to $name"
-    if {$kind eq "down"} {
-      foreach iterm [$target getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-    }
+    lappend nets {*}[signal_nets $target]
     if {$early >= $window_low} break
+  }
+  return [list $nets $early $late $done]
+}
+
+# A late leaf with no free space to size it is sped up where it stands: a
+# delay cell that feeds it alone, then the leaf, go to the next faster
+# flavour of the same footprint (regular to low Vt, low to super-low Vt).
+# A step that takes the early end under the window is undone. Returns
+# {nets early late steps}.
+proc speed_in_place {inst} {
+  global window_low window_high
+  set steps {}
+  set input_net [[$inst findITerm [input_of $inst]] getNet]
+  set driver [[$input_net getFirstOutput] getInst]
+  if {([string match clock_pad_* [$driver getName]] || [string match clock_trim_* [$driver getName]])
+      && [llength [$input_net getITerms]] == 2} {
+    lappend steps $driver
+  }
+  lappend steps $inst
+  set nets {}
+  set done {}
+  lassign [leaf_timing $inst] early late
+  foreach target $steps {
+    set old [$target getMaster]
+    if {![regsub {_ASAP7_75t_L$} [$old getName] {_ASAP7_75t_SL} name]
+        && ![regsub {_ASAP7_75t_R$} [$old getName] {_ASAP7_75t_L} name]} continue
+    set new [[ord::get_db] findMaster $name]
+    if {$new eq "NULL" || [$new getWidth] != [$old getWidth]} continue
+    resize_in_place $target $new
+    lassign [leaf_timing $inst] step_early step_late
+    if {$step_early < $window_low || $step_late >= $late} {
+      resize_in_place $target $old
+      continue
+    }
+    set early $step_early
+    set late $step_late
+    lappend done "[$target getName] to $name"
+    lappend nets {*}[signal_nets $target]
+    if {$late <= $window_high} break
   }
   return [list $nets $early $late $done]
 }
@@ -246,6 +281,7 @@ foreach leaf $leaves {
 }
 if {$round == $last_round || ($round > 1 && $outside == 0)} {
   close $trim_report
+  require_wires
   save_stage 5_4_clock_trim
   exit
 }
@@ -344,8 +380,16 @@ foreach leaf $leaves {
       }
       incr resized
     } else {
-      puts $trim_report [format "round %d: %s late %.1f, no room to size %s" $round [$inst getName] $late [$target getName]]
-      incr blocked
+      lassign [speed_in_place $inst] nets sped_early sped_late steps
+      if {[llength $steps]} {
+        puts $trim_report [format "round %d: %s late %.1f, no room to size %s, sped up in place (%s): early %.1f late %.1f" \
+          $round [$inst getName] $late [$target getName] [join $steps ", "] $sped_early $sped_late]
+        lappend changed {*}$nets
+        incr resized
+      } else {
+        puts $trim_report [format "round %d: %s late %.1f, no room to size %s and no faster flavour" $round [$inst getName] $late [$target getName]]
+        incr blocked
+      }
     }
     continue
   }
@@ -409,16 +453,10 @@ foreach leaf $leaves {
 }
 puts $trim_report "round $round: $pads delay cells, $resized leaf drivers sized up, $slowed slowed in place, $blocked changes without free space"
 puts "clock trim round $round: $pads delay cells, $resized sized up, $slowed slowed in place, $blocked without space"
-if {[llength $changed] == 0 && $slowed > 0} {
-  # Flavour swaps alone change no wire: the next round measures them.
-  global_route -end_incremental
-  close $trim_report
-  save_stage clock_trim/round${round}_routed
-  exit
-}
 if {[llength $changed] == 0} {
   global_route -end_incremental
   close $trim_report
+  require_wires
   save_stage 5_4_clock_trim
   exit
 }

@@ -240,6 +240,12 @@ proc check_route {log drc_report} {
     error "ECO: detailed route ended with $violations violations, $markers markers in $drc_report"
   }
 
+  require_wires
+}
+
+# Every signal net with two pins or more has a wire. A stage that saves a
+# database without a route session in front checks this too.
+proc require_wires {} {
   set unrouted {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -248,8 +254,19 @@ proc check_route {log drc_report} {
     }
   }
   if {[llength $unrouted]} {
-    error "ECO: [llength $unrouted] nets without wires after the route: [lrange $unrouted 0 9]"
+    error "ECO: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
   }
+}
+
+# Names of the signal nets on a cell's pins
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return $nets
 }
 
 # Extracted parasitics, read for both corners. Extraction rewrites the

@@ -147,6 +147,7 @@ set met [expr {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -c
   && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 if {$round == $last_round || ($round > 1 && $met) || ![eco_round $round]} {
   close $report
+  require_wires
   save_stage 5_5_timing_eco
   exit
 }
