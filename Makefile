@@ -280,9 +280,10 @@ picture: $(BUILD)/3_4_detail_place.odb
 
 # Picture of the routed GDS
 .PHONY: picture-final
+PICTURE_FINAL ?= $(ROOT)/runs/release_1_1/layout.png
 picture-final: $(BUILD)/6_final.odb
-	mkdir -p $(ROOT)/runs/route
-	klayout -zz -r $(ROOT)/scripts/gds_picture.py -rd gds=$(BUILD)/6_final.gds -rd out=$(ROOT)/runs/route/layout.png
+	mkdir -p $(dir $(PICTURE_FINAL))
+	klayout -zz -r $(ROOT)/scripts/gds_picture.py -rd gds=$(BUILD)/6_final.gds -rd out=$(PICTURE_FINAL)
 
 # CI: the function checks and the flow through placement side by side
 SIGNOFF_CORES ?= 4

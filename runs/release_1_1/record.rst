@@ -444,6 +444,76 @@ already fails. ``record`` failed because runs/signoff.csv holds release
    ir_drop_pct 0.92   power_mw 127.7   cell_area_um2 11460.8   wire_length_um 757838
 
 
+Third trim: every swapped cell routed again
+-------------------------------------------
+
+The earlier leaf in the second trim came from missing wires, not from the
+cell. The third round had only swapped the flavour of two gates and saved
+its database without a route session, since a flavour swap keeps the
+cell's footprint and pins. An OpenROAD session that swaps the master
+alone keeps the wires, but the saved database of that round had no wire
+on any of the 8 nets of the two swapped gates (their clock input, enable,
+scan enable and gated clock). The incremental global route drops the
+detailed wires of every net on a cell that it sees change, so the next
+extraction read those nets with no wire at all, and the leaf came out
+5.5 ps earlier. The new wire check (``require_wires``) fails on that
+database and names the 8 nets:
+
+.. code-block:: text
+
+   FAIL the intact database: ECO: 8 nets without wires: {u_ingest.u_port.g_slice\[3\].gclk0_split1} net6580 {u_drain.u_port.g_slice\[5\].gclk0_split1} scan_en_leaf_705_net scan_en_leaf_1004_net net13628 net14169 net21760
+
+The trim now lists the nets of every swapped cell for its route session,
+and both ECO stages check that every signal net has a wire before they
+save. A late leaf with no free space to size it goes to the next faster
+flavour of the same footprint, its own delay cell first. The trim may
+take a fifth round, whose session only measures. ``make clock-trim`` then
+ran again from the routed database at 14 threads (80 minutes, three
+rounds with routes and a fourth that measured):
+
+.. code-block:: text
+
+   before core_clk: 1296 leaf drivers, early 259.7 to 302.9, late 304.8 to 353.7, skew 94.0, 187 outside 270 to 350
+   round 1: 346 delay cells, 18 leaf drivers sized up, 61 slowed in place, 0 changes without free space
+   round 1 route: 927 nets listed, no router markers, 0 antenna nets; beyond the list 51 nets routed again and 2103 written again
+   round 1 core_clk: 1296 leaf drivers, early 271.2 to 300.3, late 316.1 to 348.1, skew 76.9, 0 outside 270 to 350
+   round 2: 14 delay cells, 8 leaf drivers sized up, 1 slowed in place, 0 changes without free space
+   round 2 core_clk: 1296 leaf drivers, early 275.0 to 300.3, late 316.1 to 347.5, skew 72.5, 0 outside 270 to 350
+   round 3: 0 delay cells, 2 leaf drivers sized up, 1 slowed in place, 0 changes without free space
+   round 3 route: 8 nets listed, no router markers, 0 antenna nets; beyond the list 0 nets routed again and 5 written again
+   round 3 core_clk: 1296 leaf drivers, early 275.1 to 300.3, late 316.1 to 345.0, skew 69.9, 0 outside 270 to 350
+   round 3 ctrl_clk: 18 leaf drivers, early 275.6 to 290.2, late 319.3 to 337.4, skew 61.8, 0 outside 270 to 350
+
+The read skid's gate that had stayed at 350.1 ps went to 337.0 ps with its
+delay cell at ``BUFx2_ASAP7_75t_SL`` and itself at ``ICGx3_ASAP7_75t_SL``.
+Three more late leaves were sped up by their delay cells alone. The round 1 route
+stopped twice with DRT-1231 on the same scan pins as before, and the
+stops added 3 nets to its list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trim
+     - core_clk early
+     - core_clk late
+     - Skew
+     - Outside 270 to 350
+   * - First (removal judged at 270 ps)
+     - 269.7 to 300.3
+     - 316.1 to 348.1
+     - 78.4
+     - 1
+   * - Second (new rules, flavour swaps not routed)
+     - 269.5 to 300.3
+     - 316.1 to 350.1
+     - 80.6
+     - 2
+   * - Third (every swap routed, late leaves sped up)
+     - 275.1 to 300.3
+     - 316.1 to 345.0
+     - 69.9
+     - 0
+
 What was not run
 ----------------
 
