@@ -68,8 +68,8 @@ set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
 # the one nearest that clock's mean register arrival at SS, TT and FF on
 # this database. Clocks are propagated through the built tree.
 set_propagated_clock [all_clocks]
-set core [list -clock core_clk -reference_pin [get_pins {u_drain.g_landing\[1\].g_slice\[13\].value\[29\]$_DFF_P_/CLK}]]
-set ctrl [list -clock ctrl_clk -reference_pin [get_pins {u_csr.u_r_skid.g_slice\[0\].slice1\[11\]$_DFF_P_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_drain.u_port.g_slice\[9\].slice0\[23\]$_DFF_P_/CLK}]]
+set ctrl [list -clock ctrl_clk -reference_pin [get_pins {u_csr.u_ar_skid.data1\[10\]$_DFF_P_/CLK}]]
 
 # core_clk: submission and completion, west edge
 set_input_delay {*}$core -max 450 [interface_ports input {sq_* cq_*}]

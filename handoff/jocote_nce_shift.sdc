@@ -68,8 +68,8 @@ set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
 # the one nearest that clock's mean register arrival at SS, TT and FF on
 # this database. Clocks are propagated through the built tree.
 set_propagated_clock [all_clocks]
-set core [list -clock core_clk -reference_pin [get_pins {u_fetch.g_entry\[0\].entry_bad\[63\]$_DFFE_PP_/CLK}]]
-set ctrl [list -clock ctrl_clk -reference_pin [get_pins {u_csr.u_ar_skid.full0$_SDFF_PN0_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_walker.entry_next\[60\]$_DFFE_PP_/CLK}]]
+set ctrl [list -clock ctrl_clk -reference_pin [get_pins {u_csr.u_ar_skid.full1$_SDFF_PN0_/CLK}]]
 
 # core_clk: functional ports, half the period
 set_input_delay {*}$core -max 5000 [interface_ports input {sq_* cq_* hm_* be_*}]
