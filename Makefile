@@ -43,9 +43,13 @@ detail_route_INPUTS = $(SETUP) $(ROOT)/flow/detail_route.tcl $(BUILD)/5_1_global
 route_eco_INPUTS = $(SETUP) $(ROOT)/flow/route_eco.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(BUILD)/5_2_detail_route.odb
 clock_trim_INPUTS = $(SETUP) $(ROOT)/flow/clock_trim.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl \
   $(ROOT)/flow/extract.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_3_route_eco.odb
+clock_slew_INPUTS = $(SETUP) $(ROOT)/flow/clock_slew.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl \
+  $(BUILD)/5_4_clock_trim.odb
 timing_eco_INPUTS = $(SETUP) $(ROOT)/flow/timing_eco.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/extract.tcl \
-  $(ROOT)/flow/corners.tcl $(BUILD)/5_4_clock_trim.odb
-finish_INPUTS = $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_5_timing_eco.odb
+  $(ROOT)/flow/corners.tcl $(BUILD)/5_4_clock_slew.odb
+route_spacing_INPUTS = $(SETUP) $(ROOT)/flow/route_spacing.tcl $(ROOT)/scripts/wide_spacing.py $(ROOT)/flow/eco.tcl \
+  $(ROOT)/flow/eco_route.tcl $(BUILD)/5_5_timing_eco.odb
+finish_INPUTS = $(SETUP) $(ROOT)/flow/finish.tcl $(ROOT)/flow/corners.tcl $(BUILD)/5_6_route_spacing.odb
 
 .PHONY: all synth floorplan pins taps pdn place check-floorplan test-check-floorplan clean FORCE
 all: place check-floorplan
@@ -79,8 +83,10 @@ $(BUILD)/global_route.md5: $(BUILD)/4_1_cts.odb
 $(BUILD)/detail_route.md5: $(BUILD)/5_1_global_route.odb
 $(BUILD)/route_eco.md5: $(BUILD)/5_2_detail_route.odb
 $(BUILD)/clock_trim.md5: $(BUILD)/5_3_route_eco.odb
-$(BUILD)/timing_eco.md5: $(BUILD)/5_4_clock_trim.odb
-$(BUILD)/finish.md5: $(BUILD)/5_5_timing_eco.odb
+$(BUILD)/clock_slew.md5: $(BUILD)/5_4_clock_trim.odb
+$(BUILD)/timing_eco.md5: $(BUILD)/5_4_clock_slew.odb
+$(BUILD)/route_spacing.md5: $(BUILD)/5_5_timing_eco.odb
+$(BUILD)/finish.md5: $(BUILD)/5_6_route_spacing.odb
 
 # Synthesis
 $(BUILD)/1_synth.odb: $(BUILD)/synth.md5
@@ -122,13 +128,15 @@ $(BUILD)/reports/place_timing.txt: $(BUILD)/place_report.md5
 	$(call STAGE,place_report)
 
 # Clock trees, routing and the final database
-.PHONY: cts global-route detail-route route clock-trim timing-eco final
+.PHONY: cts global-route detail-route route clock-trim clock-slew timing-eco route-spacing final
 cts: $(BUILD)/4_1_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 detail-route: $(BUILD)/5_2_detail_route.odb
 route: $(BUILD)/5_3_route_eco.odb
 clock-trim: $(BUILD)/5_4_clock_trim.odb
+clock-slew: $(BUILD)/5_4_clock_slew.odb
 timing-eco: $(BUILD)/5_5_timing_eco.odb
+route-spacing: $(BUILD)/5_6_route_spacing.odb
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/cts.md5
@@ -175,8 +183,18 @@ $(BUILD)/5_3_route_eco.odb: $(BUILD)/route_eco.md5
 $(BUILD)/5_4_clock_trim.odb: $(BUILD)/clock_trim.md5
 	$(call ECO_ROUNDS,clock_trim)
 
+# Leaf drivers over the clock slew bound at TT, by flavour alone
+$(BUILD)/5_4_clock_slew.odb: $(BUILD)/clock_slew.md5
+	$(call STAGE,clock_slew)
+
 $(BUILD)/5_5_timing_eco.odb: $(BUILD)/timing_eco.md5
 	$(call ECO_ROUNDS,timing_eco)
+
+# Signal wires too close to the clock rule's wide wires, routed again
+$(BUILD)/5_6_route_spacing.odb: $(BUILD)/route_spacing.md5
+	rm -rf $@ $(BUILD)/route_spacing
+	$(call STAGE,route_spacing)
+	test -f $@ || $(call ECO_ROUTE,route_spacing/round1,ECO_OUT=5_6_route_spacing)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.md5
 	$(call STAGE,finish)
@@ -362,6 +380,18 @@ reset-xcheck:
 BAD = $(CHECKS_WORK)/bad
 test-own-checks:
 	$(MAKE) --no-print-directory -k test-hold-buffers test-vt-mix test-scan-shift test-reset-xcheck
+
+# The route-spacing stage's finder on a small DEF: a signal wire 64 nm from
+# a clock rule wire on M6 and one 46 nm away on M7 must be named, one 72 nm
+# away must not, and a file without nets must fail
+.PHONY: test-wide-spacing
+test-wide-spacing:
+	@mkdir -p $(BUILD)/test_wide_spacing
+	python3 $(ROOT)/scripts/wide_spacing.py $(ROOT)/tests/cases/wide_spacing.def $(BUILD)/test_wide_spacing/nets.txt
+	printf 'close_64\nclose_m7\n' | cmp - $(BUILD)/test_wide_spacing/nets.txt
+	@if python3 $(ROOT)/scripts/wide_spacing.py $(ROOT)/Makefile $(BUILD)/test_wide_spacing/none.txt 2>/dev/null; then \
+	  echo "wide_spacing passed a file without nets"; exit 1; fi
+	@echo "wide_spacing named the two close nets and failed on a file without nets, as it must"
 
 # The ECO stages' wire check, on the stage database that it guards
 .PHONY: test-require-wires

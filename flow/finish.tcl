@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners 5_5_timing_eco
+load_stage_corners 5_6_route_spacing
 
 # Fill
 # Plain fillers only: decap cells placed after routing can break the spacing

@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] eco.tcl]
 set round $::env(ECO_ROUND)
 set last_round 4
 if {$round == 1} {
-  load_stage_corners 5_4_clock_trim
+  load_stage_corners 5_4_clock_slew
 } else {
   load_stage_corners timing_eco/round[expr {$round - 1}]_routed
 }
