@@ -7,7 +7,7 @@ the ports do is in the Jocote-NCE interface document, and the reasons behind
 the figures are in the Jocote-NCE specification.
 
 Tables name the run that gave their figures: ``make handoff``, ``make
-clock-report-final`` or ``make signoff`` on the closure pass's final
+clock-report-final`` or ``make signoff`` on release 1.1's final
 database. The pin-grid result depends only on the pin layers and the
 platform's tracks.
 
@@ -39,7 +39,7 @@ platform's tracks start. The figures are those of the mirror report
 ``make_tracks.tcl``. The target fails if any of the four orientations has no
 such position, and the report then names the pins left off track.
 
-.. list-table:: Placement grid of the lower-left corner, release 1.1 (mirror report on an abstract of the pins stage)
+.. list-table:: Placement grid of the lower-left corner, release 1.1 (mirror report on the final abstract)
    :header-rows: 1
 
    * - Orientation
@@ -71,8 +71,8 @@ core stands 2.16 um inside the outline and its rails end there. A coarser
 grid comes in only if the tile's M9 straps are to run on over the block's
 supply pins, which then fixes x0 modulo 10.8 um (see Power).
 
-The release 1.1 figures come from the pins stage of the new floorplan and
-are to be confirmed on the final database's abstract (``make handoff``).
+The figures are those of the mirror report on release 1.1's final
+abstract (``make handoff``), and equal those of the pins stage.
 
 Nothing of the tile may be routed over the block on M1 to M7. M8 is blocked
 only under the block's own horizontal supply straps, and M9 holds the supply
@@ -117,7 +117,7 @@ SS, TT and FF). The Liberty views give the clock pins' nominal early and late
 insertion delay, without derate and with an ideal edge at the pin, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Insertion delay by group at SS, extracted (closure pass, make clock-report-final)
+.. list-table:: Insertion delay by group at SS, extracted (release 1.1, make clock-report-final)
    :header-rows: 1
 
    * - Clock
@@ -126,22 +126,22 @@ insertion delay, without derate and with an ideal edge at the pin, as
      - Late, ps
    * - ``core_clk``
      - SRAM clock pins
-     - 272.2 to 303.6
-     - 312.8 to 347.5
+     - 275.8 to 300.3
+     - 316.1 to 344.5
    * - ``core_clk``
      - flops
-     - 270.6 to 299.4
-     - 316.3 to 348.7
+     - 272.5 to 296.7
+     - 320.1 to 345.0
    * - ``ctrl_clk``
      - flops
-     - 272.7 to 288.7
-     - 316.5 to 334.2
+     - 275.6 to 292.4
+     - 319.3 to 337.4
 
-Skew is 78.2 ps in ``core_clk`` and 61.5 ps in ``ctrl_clk`` at SS, against
-80 ps; every pin lies inside the window, the earliest 0.6 ps and the latest
-1.3 ps from its ends. At TT the arrivals lie between 205.1 and 268.7 ps
-(``core_clk``, skew 63.6 ps) and 196.1 and 240.4 ps (``ctrl_clk``, 44.3 ps),
-at FF between 167.5 and 224.5 ps (57.0 ps) and 150.7 and 185.7 ps (35.0
+Skew is 72.6 ps in ``core_clk`` and 61.8 ps in ``ctrl_clk`` at SS, against
+80 ps. Every pin lies inside the window, the earliest 2.5 ps and the latest
+5.0 ps from its ends. At TT the arrivals lie between 207.7 and 265.5 ps
+(``core_clk``, skew 57.8 ps) and 198.5 and 242.5 ps (``ctrl_clk``, 44.1 ps),
+and at FF between 169.9 and 220.7 ps (50.7 ps) and 152.7 and 187.0 ps (34.3
 ps), for information (``make handoff``, ``insertion_delay_TT.txt`` and
 ``insertion_delay_FF.txt``).
 
@@ -304,9 +304,9 @@ um. In release 1.0 VDD lay 3.2 um east of VSS, so a mirror about y swapped
 the nets' order and no one tile pattern met copies of both kinds.
 
 These strap figures were read from the power-grid stage database of the new
-floorplan (``2_4_pdn.odb``) and, for M9, from the mirror report on its
-abstract. They are to be confirmed on the final database's abstract (``make
-handoff``).
+floorplan (``2_4_pdn.odb``). The M9 figures equal those of the mirror report
+on release 1.1's final abstract (``make handoff``); the later stages do not
+change the grid.
 
 The tile's grid must reach every M9 strap. Static drop inside the block was
 found with the block fed at all its M9 straps and the macros at 2 mW per
@@ -314,18 +314,18 @@ found with the block fed at all its M9 straps and the macros at 2 mW per
 adds to it, and the two together must stay within the chip's budget, of
 which the block was given 3%.
 
-.. list-table:: Static drop inside the block (release 1.0, closure pass sign-off)
+.. list-table:: Static drop inside the block (release 1.1 sign-off)
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Where
    * - VDD
-     - 0.68%
-     - tag table macros, core centre
+     - 0.77% (5.36 mV)
+     - tag table macro ``u_tag_table.u_tag_cmd.u_macro``, core centre
    * - VSS
-     - 0.87%
-     - tag table macros, core centre
+     - 0.92% (6.45 mV)
+     - macro clock buffer ``core_clk_sram_0``, core centre
 
 Scan
 ----
@@ -343,9 +343,9 @@ Views
 ``make handoff`` writes the views into ``build/jocote_nce/handoff/`` from the
 final database, and ``make handoff-update`` copies the small ones into
 ``handoff/``, where sign-off holds them equal to the built copies. The views
-committed under ``handoff/`` are release 1.0's until release 1.1 is signed
-off; the mirror report (``mirror.txt``) now requires all four orientations,
-so it fails on release 1.0's abstract by design.
+committed under ``handoff/`` are release 1.1's. The mirror report
+(``mirror.txt``) requires all four orientations, so it fails on release
+1.0's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ specification's drivers (``BUFx2_ASAP7_75t_R`` on inputs and
 wire of the tile's, changes how the slew into the block's own wire adds to
 its delay, which a scalar check value cannot follow.
 
-.. list-table:: Liberty view against flat timing, most kinder at any port (closure pass, make handoff)
+.. list-table:: Liberty view against flat timing, most kinder at any port (release 1.1, make handoff)
    :header-rows: 1
 
    * - Corner
@@ -415,15 +415,15 @@ its delay, which a scalar check value cannot follow.
      - Hold, ps
      - Ports
    * - SS
-     - 1.22
-     - 0.10
+     - 1.08
+     - 0.13
      - 8,472 slacks
    * - TT
-     - 1.17
+     - 1.04
      - 0.00
      - 8,472 slacks
    * - FF
-     - 1.18
+     - 1.02
      - 0.00
      - 8,472 slacks
 
@@ -444,6 +444,5 @@ What was not checked
 - The pin-grid check covers signal pins. The M9 supply pins are not held to
   tracks. The mirror report gives where they fall in each orientation, but
   their match with the tile's grid is for the tile to check.
-- The release 1.1 placement grid and strap positions were taken from the
-  pins and power-grid stages of the new floorplan, not from a final
-  database. Release 1.1 has no static drop figures yet.
+- The M8 strap positions were taken from the power-grid stage, not from
+  the final abstract.

@@ -35,7 +35,7 @@ handoff-update: handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL)) $(ROOT)/handoff/
 
 # Sizes and SHA-256 sums of the large views, the table of the release
-# notes (Jocote-NCE release 1.0, Views)
+# notes (Jocote-NCE release 1.1, Views)
 release-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LARGE))
 	$(ROOT)/scripts/release_views.sh $(HANDOFF_DIR)
 

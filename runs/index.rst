@@ -342,3 +342,30 @@ each run that decided something is in the file named in the last column.
      - 0 router markers
      - 
      - release_1_1/record.rst
+   * - Release 1.1, mended RTL, clock trim (every swap routed, late leaves sped up)
+     - clock trim rounds 1 to 3 (0 leaf drivers outside the window, skew 69.9 ps)
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+     - release_1_1/record.rst
+   * - Release 1.1, timing ECO and final stage on that trim
+     - final database; sign-off failed clocks (TT slew) and routing (M6 spacing)
+     - +6.6 (SS), +172.9 (FF)
+     - 0
+     - +5.0 (SS), +3.7 (FF)
+     - 0
+     - 0 router markers; 1 M6 spacing in sign-off
+     - 26,312
+     - release_1_1/record.rst
+   * - Release 1.1, clock slew stage, timing ECO, route spacing and final stage
+     - final database, release 1.1
+     - +10.2 (SS), +168.5 (FF)
+     - 0
+     - +5.2 (SS), +3.3 (FF)
+     - 0
+     - 0 router markers; sign-off routing and DRC pass
+     - 26,307
+     - release_1_1/record.rst

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Sizes and SHA-256 sums of the large hand-off views (routed database, GDS,
 # final netlist, SPEF) that make handoff builds and the repository does not
-# hold, as an RST table for the release notes (Jocote-NCE release 1.0, Views).
+# hold, as an RST table for the release notes (Jocote-NCE release 1.1, Views).
 # Usage: release_views.sh HANDOFF_DIR
 # Fails when a view is missing or empty.
 set -eu

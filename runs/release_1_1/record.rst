@@ -1,10 +1,10 @@
 Release 1.1 build
 =================
 
-The first build of the mirrored floorplan (Floorplan and pin study), from the
-frozen RTL (a3cb2be) on the locked outline, stage by stage with ``make``
-at 14 threads. This record follows the build as far as it has come; the
-stages that did not run are listed at the end.
+The builds of the mirrored floorplan (Floorplan and pin study) on the locked
+outline, stage by stage with ``make`` at 14 threads: first from the frozen
+RTL (a3cb2be), then from synthesis on the mended RTL to the release
+database. What was not run is listed at the end.
 
 Clock tree
 ----------
@@ -514,14 +514,111 @@ stops added 3 nets to its list.
      - 69.9
      - 0
 
+Clock slew at TT and a wire beside a wide clock wire
+----------------------------------------------------
+
+The timing ECO (one round, 856 new cells) and the final stage ran on the
+third trim's database, and a sign-off run with ``--record`` on that final
+database ended SIGNOFF FAIL with 27 checks passed. Besides ``rebuilt``
+(views not built yet), two checks failed:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 61.232 ps (at most 60), u_cmd_table.g_entry[1].g_slice[4].slice[15]$_DFF_P_/CLK; 5 of 15924 pins over
+   FAIL  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: core_clk_sram_branch_0_1_net and hm_rdata[187] at 102.520 178.976 um
+
+The 17 flops of ``u_cmd_table.g_entry[1].g_slice[4]`` hang on a gate that
+the trim had slowed in place (``ICGx3_ASAP7_75t_L`` to ``_R``) to lift its
+early end from 272.4 ps. Its slew at SS (88.3 ps) was within the spread of
+its neighbours, and the trim does not time TT. The second failure is a
+wire of the timing ECO: the input of hold buffer ``hold22856`` ran on M6
+64 nm above a 96 nm wide clock wire, where the LEF's spacing table asks
+72 nm beside any wire over 32 nm wide. The router reported no marker.
+
+Two stages were added, and the timing ECO and the final stage ran again:
+
+- ``flow/clock_slew.tcl`` times the trimmed database at TT and SS. A leaf
+  whose clock pins exceed 57 ps at TT goes to the next faster flavour of
+  the same footprint, if its early end at SS stays at 271 ps or more, so
+  no wire changes. It fails on a leaf that it cannot mend. It swapped two
+  gates, and its TT reading of the worst pin equals sign-off's:
+
+  .. code-block:: text
+
+     u_cmd_table.g_entry\[1\].g_slice\[4\].u_gate.u_icg_split1 ICGx3_ASAP7_75t_R to ICGx3_ASAP7_75t_L: TT slew 61.2 to 53.9 ps, SS early 283.0 to 272.4 ps, late 342.3 ps before
+     u_fetch.g_chunk\[1\].g_slice\[5\].u_gate.u_icg ICGx4_ASAP7_75t_R to ICGx4_ASAP7_75t_L: TT slew 57.3 to 50.3 ps, SS early 284.9 to 273.9 ps, late 341.5 ps before
+
+- ``flow/route_spacing.tcl`` runs ``scripts/wide_spacing.py`` on the
+  timing ECO's database and routes every net that it names again under a
+  rule with 72 nm spacing on M6 and M7, as release 1.0's route repair
+  did. On the failed final DEF it named ``hm_rdata[187]`` alone, 64 nm
+  from ``core_clk_sram_branch_0_1_net``, the place that sign-off gave. On
+  the new timing ECO's database it found no net, so nothing was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing ECO
+     - Before (SS setup / hold, FF hold)
+     - New cells
+     - After (SS setup / hold, FF hold)
+     - Beyond the route's list
+   * - On the trim alone
+     - -17.8 / -13.7, -8.6 ps
+     - 856
+     - +6.6 / +5.0, +3.7 ps
+     - 150
+   * - On the clock slew stage
+     - -17.8 / -15.0, -8.2 ps
+     - 788
+     - +10.2 / +3.7, +3.7 ps
+     - 134
+
+Release database and sign-off
+-----------------------------
+
+On the clock slew stage's database the timing ECO met every figure in one
+round, and the final stage, the project's checks and the hand-off views
+followed. The clock report on the final database passes:
+
+.. code-block:: text
+
+   core_clk all endpoints                 15769   272.5   283.4   300.3   316.1   332.8   345.0    56.5
+   ctrl_clk all endpoints                   177   275.6   284.2   292.4   319.3   329.9   337.4    50.1
+   skew core_clk 72.6 ps (late max 345.0 - early min 272.5) ok
+   skew ctrl_clk 61.8 ps (late max 337.4 - early min 275.6) ok
+   Endpoints outside the window: 0
+   RESULT PASS
+
+The project's checks gave hold buffers 5.09% of the standard-cell area,
+SLVT 7.41% of the cells, 16 chains shifting and no unknown control output
+after reset. The mirror check passes in all four orientations on the final
+abstract. A full sign-off run with ``--record`` (``-j 8``, 33 minutes)
+ended SIGNOFF PASS with 30 checks passed and renewed runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   slew/func/TT: 55.089 ps (at most 60), u_cmd_table.g_entry[6].g_slice[4].slice[21]$_DFF_P_/CLK; 0 of 15924 pins over
+   setup_slack_func_SS_ns 0.010198   hold_slack_func_SS_ns 0.005206
+   setup_slack_func_FF_ns 0.168491   hold_slack_func_FF_ns 0.003297
+   ir_drop_pct 0.921   power_mw 127.7   cell_area_um2 11461.6   wire_length_um 757772
+
+The release run under ``--release`` is given in the release notes
+(Jocote-NCE release 1.1, The run).
+
 What was not run
 ----------------
 
-The release database was not built: the trim with its latest rules ended
-outside the window (above), and the timing ECO, the final stage, the
-project's checks and sign-off ran only on the copy of the first trim's
-database described above. The hand-off views (LEF, Liberty, SDC, pin table
-and insertion report of 1.1), the mirror check on the final abstract, the
-sign-off run under ``--release`` and the ``--record`` run were not run, so
-the before-and-after table against release 1.0 is not written. The full
-build from a clean checkout (``make signoff``) has not been run.
+The release database was built stage by stage on this machine: synthesis to
+the routed database in one session, and the clock trim, the clock slew
+stage, the timing ECO, the route-spacing stage and the final stage in a
+later one, each from the committed scripts and the stage before. A full
+``make signoff`` from an empty build folder has not been run in one go, so
+its run time and its results at another thread count are not known. The
+first builds' databases (frozen RTL) and the trims that ended outside the
+window were not carried to sign-off.

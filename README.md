@@ -8,27 +8,25 @@ the ranges into backend requests of at most 4 KiB, moves Copy data through a
 ASAP7 block at 1.0 GHz with 20 SRAM macros, taken from SystemVerilog through
 ORFS synthesis and the project's own Tcl stages.
 
-![Routed layout of release 1.0, M2 to M7](runs/route/layout.png)
+![Routed layout of release 1.1, M2 to M7](runs/release_1_1/layout.png)
 
 ## Releases
 
 | Release | Commit | Rebuild | State |
 |---|---|---|---|
 | 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
-| 1.1 | not yet released | `make signoff` on main | in preparation: mended RTL on the mirrored floorplan, not signed off |
+| 1.1 | this commit | `make signoff SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0, MX, MY, R180 |
 
-Release 1.0 is the signed-off block: `signoff run signoff/jocote_nce.toml
---release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna,
-levels) on the final database built from commit 4113720, whose flow inputs
-are those of the release commit, and every project check passed on it. Its
-release notes (Jocote-NCE release 1.0, under doc/) give the run, the views
-with their sums and the known limitations. At that commit the Makefile's
-default thread count was 8, so the rebuild names the 14 that the release
-was built with.
+Release 1.1 is the current block. `signoff run signoff/jocote_nce.toml
+--release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on the final database
+built from commit b31c227, whose flow inputs are those of the release
+commit, and every project check passed on it. Its release notes (Jocote-NCE
+release 1.1, under doc/) give the run, the views with their sums, a table
+against release 1.0 and the known limitations. The Makefile's defaults are
+the ones the release was built with (14 threads).
 
-Main carries release 1.1, which is not signed off yet. Its RTL is release
-1.0's (a3cb2be) with three mends of behaviour at the ports, which release
-1.0 has as defects (Known limitations):
+Release 1.1 mends three behaviours at the ports that release 1.0 has as
+defects (Known limitations):
 
 - Read data never waits on write data. The drain's queue of finished Copy
   chunks holds 65 entries, one more than the staging segments, so the block
@@ -44,10 +42,9 @@ Main carries release 1.1, which is not signed off yet. Its RTL is release
   completions still waited on `cq_`.
 
 The testbench's `write_hold` and `completion_hold` runs fail on release
-1.0's RTL and pass on main's, and the rates and the latency are unchanged
-(871 and 874 beats per 1000 cycles, 1000 deallocates per 1000 cycles,
-latency 6). The layout changes so that the tile may place the block in R0,
-MX, MY or R180:
+1.0's RTL and pass on release 1.1's, and the rates and the latency are
+unchanged. The layout was built again from synthesis so that the tile may
+place the block in R0, MX, MY or R180:
 
 - Every west and east signal pin is on M4 and every north and south pin on
   M5, on the platform's tracks, and the M9 supply pins stand half a pitch
@@ -58,30 +55,19 @@ MX, MY or R180:
   stream (Jocote-NCE specification, Pins; Floorplan and pin study, under
   runs/).
 - The clock rule's spacing on M6 and M7 is the 72 nm that the technology
-  LEF asks beside its 3x-wide wires.
-- Each ECO route reports the nets that the router moved beyond its list
-  and fails on any router violation, marker or net without wires. The
-  route repair stage and its list of nets are gone. The router still
-  moves other nets to clear markers at new cells (Known limitations).
-- `make signoff` is the whole build at the release thread count (14).
+  LEF asks beside its 3x-wide wires, and the route-spacing stage routes
+  again any signal net that an ECO route leaves closer to them.
+- Each round of the clock trim and of the timing ECO, and each ECO route,
+  runs in an OpenROAD session of its own. Each ECO route reports the nets
+  that the router moved beyond its list and fails on any router violation,
+  marker or net without wires.
+- The clock slew stage holds every clock pin to the sign-off slew bound at
+  TT after the trim, which works at SS.
 
-The table below gives release 1.0's figures. Release 1.1 has no final
-database yet. Its layout was built from synthesis on the mended RTL to the
-clock trim: placement, clock tree, global route (no overflow) and detailed
-route (no router marker, no antenna violation) ran on the new floorplan,
-and the mirror check passes in all four orientations on an abstract of its
-pins and power grid. Each round of the clock trim and of the timing ECO,
-and each of their routes, runs in an OpenROAD session of its own. The trim
-ended with 2 of 1,296 leaf drivers outside the window, by 0.5 ps early and
-0.1 ps late, and skew 80.6 ps, so it has to be mended and run again. On a
-copy of an earlier trim's database (one leaf 0.3 ps early) the timing ECO
-met setup and hold at both corners in one round (+16.3 and +11.6 ps at SS,
-+3.8 ps hold at FF), and the project's checks passed apart from the clock
-window; those figures are not a release's. The committed views under
-handoff/ are release 1.0's (Release 1.1 build, and Floorplan and pin study,
-under runs/).
+The scripts of release 1.0's route repair, which the new layout does not
+need, are kept under eco/release_1_0/ and run at commit 01d4080.
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,27 +75,31 @@ under runs/).
 | Deallocate rate | at least 1000 requests per 1000 cycles | 1000 (64-, 65- and 256-range lists) | bench `workload`, sign-off |
 | Completion latency | at most 7 cycles | 6 | bench `latency`, sign-off |
 | Command slots | 8 to 24 | 8, nearest the planned 50,000 cells | Trial synthesis and the choice of NUM_CMDS |
-| Cells | about 50,000 (ceiling 100,000) | 61,281 at synthesis; 86,215 routed, taps included | sign-off, `make area-report` |
-| Outline | fixed at RTL freeze, 49,935 to 50,945 um2 | 265.734 x 189.810 um (50,439 um2), 53.7% | `make check-floorplan-final` |
-| Setup | WNS >= 0 in every mode and corner | +5.0 ps (SS), +118.4 ps (TT), +174.7 ps (FF), both modes | sign-off |
-| Hold | >= 0 in every mode and corner | +6.0 ps (SS), +7.6 ps (TT), +3.8 ps (FF), both modes | sign-off |
-| Slew | at most 320 ps | no violation at any corner | sign-off |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers; sign-off's routing check passes (6 of 6) | sign-off; Closure on the frozen outline |
-| Insertion delay | 270 to 350 ps at every flop and SRAM clock pin | core_clk early 270.6 to 303.6, late 312.8 to 348.7 ps; ctrl_clk early 272.7 to 288.7, late 316.5 to 334.2 ps; 0 pins outside (extracted, SS) | `make clock-report-final` |
-| Skew | at most 80 ps per domain | 78.2 ps (core_clk), 61.5 ps (ctrl_clk), extracted | `make clock-report-final` |
-| Hold buffers | at most 10% of standard-cell area | 6.87% | `make hold-buffers` |
-| SLVT share | at most 25% of cells | 8.27% | `make vt-mix` |
-| Static IR drop | at most 3% per rail | 0.68% (VDD), 0.87% (VSS) | sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 63,678 at synthesis; 86,618 routed, taps included | sign-off, `make area-report` |
+| Outline | fixed at RTL freeze, 49,935 to 50,945 um2 | 265.734 x 189.810 um (50,439 um2), 54.3% | `make check-floorplan-final` |
+| Setup | WNS >= 0 in every mode and corner | +10.2 ps (SS), +122.3 ps (TT), +168.5 ps (FF) functional; shift mode +949 ps or more | sign-off |
+| Hold | >= 0 in every mode and corner | +5.2 ps (SS), +7.0 ps (TT), +3.3 ps (FF), both modes | sign-off |
+| Slew | at most 320 ps; clock pins at most 60 ps at TT | no violation at any corner; clock pins 55.1 ps at most (TT) | sign-off |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers; sign-off's routing check passes (6 of 6) | sign-off |
+| Insertion delay | 270 to 350 ps at every flop and SRAM clock pin | core_clk early 272.5 to 300.3, late 316.1 to 345.0 ps; ctrl_clk early 275.6 to 292.4, late 319.3 to 337.4 ps; 0 pins outside (extracted, SS) | `make clock-report-final` |
+| Skew | at most 80 ps per domain | 72.6 ps (core_clk), 61.8 ps (ctrl_clk), extracted | `make clock-report-final` |
+| Hold buffers | at most 10% of standard-cell area | 5.09% | `make hold-buffers` |
+| SLVT share | at most 25% of cells | 7.41% | `make vt-mix` |
+| Static IR drop | at most 3% per rail | 0.77% (VDD), 0.92% (VSS) | sign-off |
 | DRC | no error beyond a stock block's | none in the sampled windows (103 of 513) | sign-off |
 | LVS | every pin on its net | passes (7 of 7); metal traced to cell pins, the kit has no device deck | sign-off |
-| Equivalence | final netlist equal to the synthesized one and the RTL | passes; 8 of 49,113 RTL points on random cycles | sign-off |
+| Equivalence | final netlist equal to the synthesized one and the RTL | passes; 10 of 50,719 RTL points on random cycles | sign-off |
 | Scan | 16 chains, each in one domain | 16 chains shift on the final netlist | `make scan-shift` |
 | Reset | no unknown control output after reset | 0 of 17 | `make reset-xcheck` |
-| Power | reported | 127.0 mW on the workload's activity (SRAM power estimated) | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off |
+| Power | reported | 127.7 mW on the workload's activity (SRAM power estimated) | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off |
 | Planted faults | each caught | 8 of 8 | sign-off |
-| Hand-off views | rebuild equal to the committed ones | 8 of 8 equal; models within 1.3 ps of flat timing | sign-off, `make handoff` |
+| Hand-off views | rebuild equal to the committed ones | 8 of 8 equal; models within 1.1 ps of flat timing | sign-off, `make handoff` |
+| Orientations | R0, MX, MY and R180 on one tile grid | every signal pin on its track in all four | `make handoff` (mirror report) |
+
+Release 1.0's figures are in its release notes (Jocote-NCE release 1.0),
+and the release 1.1 notes set the two side by side.
 
 ## Layout of the repository
 
@@ -123,11 +113,12 @@ under runs/).
 | flow/ | ORFS synthesis settings and the layout stages in Tcl |
 | scripts/ | The project's own checks |
 | signoff/ | Sign-off configuration, locked limits and the pending list |
-| doc/ | Specification, interface, design review |
+| doc/ | Specification, interface, integration notes, design review, release notes of each release |
 | runs/ | Table of runs and a record of each run that decided something |
 | formal/ | Formal proofs of properties that the bench cannot reach |
 | handoff/ | Hand-off views for chip integration (generated by `make handoff-update`) |
 | tests/cases/ | Inputs the project's checks read, and planted faults |
+| eco/release_1_0/ | Release 1.0's route repair stage, outside the build; it runs at commit 01d4080 |
 
 ## Tools
 
@@ -141,12 +132,13 @@ project configures it in signoff/ and does not wrap or copy it.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route`, `make route`, `make clock-trim`, `make timing-eco`, `make final` | Flow stages; each writes a database under build/jocote_nce/ and runs again when the content of its inputs changes. The clock trim and the timing ECO work on the routed database with extracted parasitics and route only the nets they change |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route`, `make route`, `make clock-trim`, `make clock-slew`, `make timing-eco`, `make route-spacing`, `make final` | Flow stages; each writes a database under build/jocote_nce/ and runs again when the content of its inputs changes. The clock trim, the clock slew stage, the timing ECO and the route-spacing stage work on the routed database and route only the nets they change |
+| `make test-require-wires`, `make test-wide-spacing` | Planted misses for the ECO stages' wire check and the route-spacing stage's finder |
 | `make congestion`, `python3 scripts/channel_use.py` | Global route of the placed design and the use of the east escape channel from its guides |
 | `make clock-report`, `make clock-report-final`, `make clock-report-corners`, `make own-checks` | Insertion delay by endpoint group after the tree and on extracted parasitics (SS judged, TT and FF for information); hold-buffer area, SLVT share, scan shift and four-state reset checks |
 | `make clock-correlation` | The tree stage's clock arrivals against extraction of the routed tree, by endpoint group |
 | `make handoff`, `make handoff-update` | Hand-off views from the final database (Jocote-NCE integration notes, Views); the second copies the small ones into handoff/ |
-| `make release-views` | Sizes and SHA-256 sums of the large hand-off views, the table of the release notes (Jocote-NCE release 1.0, Views) |
+| `make release-views` | Sizes and SHA-256 sums of the large hand-off views, the table of the release notes (Jocote-NCE release 1.1, Views) |
 | `make check-floorplan-final`, `make area-report`, `make picture-final` | Outline, utilization, pins, layers and chains on the final database; areas by kind; picture of the routed GDS |
 | `make check-floorplan` | Holds the placed database and the flow settings to the floorplan and scan targets |
 | `make signoff` | Rebuilds everything to the final database at 14 threads and runs the project's checks, the hand-off views and the full sign-off |
@@ -164,14 +156,14 @@ checkout sits on a small disk.
   shift check runs in Verilator, which has no unknown values.
 - The SRAM views are typical only, so timing around the macros is derated by
   10% and its figures are estimates.
-- Release 1.0 has three defects at the ports that main mends: a Copy hangs
+- Release 1.0 has three defects at the ports that release 1.1 mends: a Copy hangs
   when the backend takes write beats only while it owes no read data (or
   only between READs), a failed READ's error is taken late while write data
   is held so that a later `be_cpl_` error can become the status and more
   READs are issued, and a slot is freed when its completion enters the
   `cq_` output register rather than when `cq_` takes it.
-- Three mutants survive the bench on main (29 of 30 and 18 of 20 are
-  caught; the sign-off draw's 27 and 109 in the fetch, and 95 in the
+- Three mutants survive the bench in release 1.1 (29 of 30 and 18 of 20
+  are caught; the sign-off draw's 27 and 109 in the fetch, and 95 in the
   ingest). Mutant 95 removes the ingest's hold
   of a READ's last beat while the previous result is still offered. With
   the drain's 65-entry queue and the merger's failed-read register both
@@ -212,9 +204,18 @@ checkout sits on a small disk.
   spacing on M6 and M7 (64 nm) is below the LEF's 72 nm beside its wide
   wires, and the ECO routes rerouted nets that they were not asked to
   route (884 in the timing ECO); its route repair stage routed the nets
-  that sign-off named again. Main removes all three at their cause for
-  release 1.1.
-- Main (release 1.1): the ECO routes still let the router move nets beyond
+  that sign-off named again. Release 1.1 removes the first two at their
+  cause. Its route-spacing stage finds any signal wire that an ECO route
+  leaves closer than 72 nm to a wide clock wire on M6 or M7 and routes it
+  again; it reads wire segments and patches only, not via enclosures.
+- In release 1.1 the clock trim works at SS only. A gate that it slows in
+  place (regular-Vt flavour) can take its flops' clock slew at TT over
+  sign-off's 60 ps, which happened on 5 flops in the first final database.
+  The clock slew stage, which times TT, takes such a gate back to its
+  faster flavour; two gates went back, and their flops are the earliest
+  of the window (272.5 and 273.9 ps at SS, extracted). The trim itself
+  does not yet bound TT slew.
+- Release 1.1: the ECO routes still let the router move nets beyond
   their list where a new or moved cell leaves a marker. The cause was found
   (from its fourth iteration the router repairs a marker by routing again
   every net in it that has guides), but holding the other nets' guides
@@ -229,6 +230,13 @@ checkout sits on a small disk.
   routes again in its own session. Opens are checked by the router's own
   connectivity check on the nets that it routed and by that count; there is
   no geometric open check of the project's own. The router rewrites the
-  wire data of some clock nets that it does not route (342 in a trial),
-  with the same points and vias; the stage counts them apart and the cause
-  is not known.
+  wire data of some clock nets that it does not route (2,103 in the trim's
+  first round), with the same points and vias; the stage counts them apart
+  and the cause is not known.
+- Release 1.1: the clock trim's first route stops twice in pin access
+  (DRT-1231) on scan pins with no new cell near them
+  (`u_fetch.g_chunk[0].g_slice[13].slice[31]` SE,
+  `u_fetch.g_kept[6].g_slice[1].slice[29]` SE,
+  `u_cmd_table.g_entry[0].g_slice[3].slice[22]` SI), and the timing ECO's
+  once (`u_walker.seg_mask[34]` SI). Each stop rips up that net and routes again in a new session,
+  which costs a route from its first iteration. The cause is not known.
