@@ -15,7 +15,7 @@ ORFS synthesis and the project's own Tcl stages.
 | Release | Commit | Rebuild | State |
 |---|---|---|---|
 | 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
-| 1.1 | this commit | `make signoff SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0, MX, MY, R180 |
+| 1.1 | 7da4ae9 | `git checkout 7da4ae9 && make signoff SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0, MX, MY, R180 |
 
 Release 1.1 is the current block. `signoff run signoff/jocote_nce.toml
 --release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on the final database
