@@ -283,7 +283,8 @@ The pipeline gives o of about 27 cycles: a workload at 8 slots with lists of
 56 ranges reached 976 requests per 1,000 cycles, which means a slot life of
 8 * 56 / 0.976 = 459 cycles against H + N + L = 432. At H = 256 and L = 120
 this gives N >= 58 ranges at 8 slots (26 at 16 slots, 18 at 24 slots). At H =
-L = 20 it gives N >= 10.
+L = 20 the design needs N >= 11 at 8 slots, since a 10-range command's slot
+lives right at the 8 * 10 = 80 cycles that the rate allows.
 
 ``NUM_CMDS`` is 8 in this release. It was chosen from the trial synthesis as
 the value nearest the planned 50,000 cells (see runs/). The workload runs

@@ -1450,7 +1450,8 @@ module tb_jocote_nce;
 
     // Deallocate: one-request ranges, back to back. The short lists run at
     // host-memory and backend latencies of 20 cycles, where 8 slots keep the
-    // rate for lists of 10 ranges and more.
+    // rate for lists of 11 ranges and more; the 10-range lists reach 1000
+    // over this window too.
     foreach (sizes[s]) begin
       if (s == 3) begin
         hm_latency_min = 20;

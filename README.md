@@ -17,8 +17,11 @@ ORFS synthesis and the project's own Tcl stages.
 | 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
 | 1.1 | 7da4ae9 | `git checkout 7da4ae9 && make signoff SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0, MX, MY, R180 |
 
-Release 1.1 is the current block. `signoff run signoff/jocote_nce.toml
---release` ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on the final database
+Release 1.2 is the current block. Its design, flow and database are those
+of release 1.1; it differs in the documents only, where the specification
+gives the deallocate bound for short lists (Jocote-NCE specification,
+Rates). For release 1.1, `signoff run signoff/jocote_nce.toml --release`
+ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on the final database
 built from commit b31c227, whose flow inputs are those of the release
 commit, and every project check passed on it. Its release notes (Jocote-NCE
 release 1.1, under doc/) give the run, the views with their sums, a table
@@ -42,8 +45,11 @@ defects (Known limitations):
   completions still waited on `cq_`.
 
 The testbench's `write_hold` and `completion_hold` runs fail on release
-1.0's RTL and pass on release 1.1's, and the rates and the latency are
-unchanged. The layout was built again from synthesis so that the tile may
+1.0's RTL and pass on release 1.1's. The bench's rates and latency are
+those of release 1.0. A slot lives about one cycle longer, which raises the
+shortest deallocate list that keeps the rate at host-memory and backend
+latencies of 20 cycles from 10 to 11 ranges (Jocote-NCE specification,
+Rates). The layout was built again from synthesis so that the tile may
 place the block in R0, MX, MY or R180:
 
 - Every west and east signal pin is on M4 and every north and south pin on
