@@ -16,11 +16,15 @@ ORFS synthesis and the project's own Tcl stages.
 |---|---|---|---|
 | 1.0 | 01d4080 | `git checkout 01d4080 && make -j4 signoff NUM_CORES=14 SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0 only |
 | 1.1 | 7da4ae9 | `git checkout 7da4ae9 && make signoff SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); R0, MX, MY, R180 |
+| 1.2 | a275872 | `git checkout a275872 && make signoff SIGNOFF_ARGS=--release` | signed off (SIGNOFF PASS under `--release`); design and database of 1.1, documents only |
 
 Release 1.2 is the current block. Its design, flow and database are those
 of release 1.1; it differs in the documents only, where the specification
 gives the deallocate bound for short lists (Jocote-NCE specification,
-Rates). For release 1.1, `signoff run signoff/jocote_nce.toml --release`
+Rates). At its commit, `make signoff SIGNOFF_ARGS=--release` ran every
+project check (all passed) and ended SIGNOFF PASS (31 passed; not
+applicable: frozen, antenna, levels) on release 1.1's final database. For
+release 1.1, `signoff run signoff/jocote_nce.toml --release`
 ended SIGNOFF PASS (31 passed; not applicable: frozen, antenna, levels) on the final database
 built from commit b31c227, whose flow inputs are those of the release
 commit, and every project check passed on it. Its release notes (Jocote-NCE
